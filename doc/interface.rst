@@ -1,0 +1,315 @@
+Galingale-DET interface
+=======================
+
+You connect Galingale-DET to the equalizer (samples in), the LDPC decoder
+(LLRs out) and a register requester on its own clock. This document gives
+everything that can be seen at the ports and registers, and it is complete
+enough to verify the block from. The arithmetic is in ``doc/spec.rst``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 1.0625 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``smp_valid``
+     - in
+     - 1
+     - ``clk``
+     - Sample beat valid
+   * - ``smp_ready``
+     - out
+     - 1
+     - ``clk``
+     - Sample beat accepted when high together with ``smp_valid``
+   * - ``smp_first``
+     - in
+     - 1
+     - ``clk``
+     - The beat is column 0 of a segment
+   * - ``smp_data``
+     - in
+     - 64
+     - ``clk``
+     - One column, track ``t`` in bits ``[8t+7:8t]``, two's complement
+   * - ``llr_valid``
+     - out
+     - 1
+     - ``clk``
+     - LLR beat valid
+   * - ``llr_ready``
+     - in
+     - 1
+     - ``clk``
+     - LLR beat taken when high together with ``llr_valid``
+   * - ``llr_first``
+     - out
+     - 1
+     - ``clk``
+     - The beat is column 0 of a segment
+   * - ``llr_last``
+     - out
+     - 1
+     - ``clk``
+     - The beat is column 511 of a segment
+   * - ``llr_data``
+     - out
+     - 48
+     - ``clk``
+     - One column of output LLRs, track ``t`` in bits ``[6t+5:6t]``
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - Register clock, 250 MHz, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - Register-domain reset, active low
+   * - ``reg_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - Request, four-phase
+   * - ``reg_we``
+     - in
+     - 1
+     - ``reg_clk``
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 4
+     - ``reg_clk``
+     - Register address
+   * - ``reg_wdata``
+     - in
+     - 16
+     - ``reg_clk``
+     - Write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - Acknowledge, four-phase
+   * - ``reg_rdata``
+     - out
+     - 16
+     - ``reg_clk``
+     - Read data, valid while ``reg_ack`` is high after a read
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - Scan shift enable, also the test enable of every clock gate
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - Bypasses the reset synchronizers for test
+   * - ``scan_in``
+     - in
+     - ``SCAN_CHAINS``
+     - both
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - ``SCAN_CHAINS``
+     - both
+     - Scan chain outputs
+
+In functional use you hold ``scan_en``, ``test_mode`` and ``scan_in`` at 0.
+Every input goes straight to a flip-flop, and every output comes straight
+from one, except that ``llr_ready`` drives the load enable of the LLR output
+register directly and that ``smp_ready``, ``llr_valid`` and ``reg_ack`` are
+ANDed after their flip-flops with the domain's synchronized reset.
+
+Sample port
+-----------
+
+A beat transfers on a rising edge of ``clk`` where ``smp_valid`` and
+``smp_ready`` are both high. The equalizer may hold ``smp_valid`` low for any
+number of cycles. A segment is 512 beats, columns 0 to 511 in order, and its
+first beat has ``smp_first`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Beat with ``smp_first`` while no segment is being received
+     - Column 0 of a new segment
+   * - Beat without ``smp_first`` while no segment is being received
+     - Accepted and dropped
+   * - Beat with ``smp_first`` in mid-segment
+     - The partial segment is discarded, and the beat is column 0 of a new
+       segment in the same sample pair
+   * - Beat 511 of a segment
+     - The segment is complete, and the packer moves to the other sample pair
+   * - Both sample pairs hold segments not yet released
+     - ``smp_ready`` is low until the older one has been detected
+
+The packer holds two segments at most: one being detected and one waiting.
+``smp_ready`` comes from a flip-flop behind a two-entry skid buffer, so it can
+stay high while the equalizer streams.
+
+LLR port
+--------
+
+A beat transfers on a rising edge of ``clk`` where ``llr_valid`` and
+``llr_ready`` are both high. Once ``llr_valid`` is high it stays high, with
+``llr_data``, ``llr_first`` and ``llr_last`` unchanged, until the beat has
+transferred. The decoder may drive ``llr_ready`` low in any cycle and may
+raise it before ``llr_valid``. A segment is sent as 512 beats in column order,
+column 0 with ``llr_first`` and column 511 with ``llr_last``. With
+``llr_ready`` held high the drain sends one beat per cycle.
+
+Register port
+-------------
+
+Every access is a four-phase handshake on ``reg_clk``:
+
+1. The requester sets ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises
+   ``reg_req``, holding the fields stable while ``reg_req`` is high.
+2. The block performs the access and raises ``reg_ack``. After a read,
+   ``reg_rdata`` is valid while ``reg_ack`` is high.
+3. The requester lowers ``reg_req``.
+4. The block lowers ``reg_ack``. A new request starts only after ``reg_ack``
+   has fallen.
+
+Inputs are registered, so ``reg_ack`` rises two or more ``reg_clk`` cycles
+after ``reg_req``, and falls two cycles after ``reg_req`` falls. Each access
+happens exactly once.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0
+     - ``CTRL``
+     - write
+     - 0
+     - ``[0]`` apply: a write of 1 copies every staging register to the
+       settings that the core uses. Reads return 0
+   * - 1
+     - ``ITER``
+     - read, write
+     - 3
+     - ``[2:0]`` iteration count, 1 to 4. A write outside 1 to 4 is
+       acknowledged and ignored
+   * - 2, 3, 4
+     - ``DT_TAP0`` to ``DT_TAP2``
+     - read, write
+     - 32, 48, 16
+     - ``[7:0]`` down-track taps ``h0``, ``h1``, ``h2``, two's complement
+   * - 5, 6, 7
+     - ``CT_TAP0`` to ``CT_TAP2``
+     - read, write
+     - 48, 16, 8
+     - ``[7:0]`` cross-track taps ``g0``, ``g1``, ``g2``, two's complement
+   * - 8
+     - ``STATUS``
+     - read
+     - 0
+     - ``[0]`` busy, ``[15:8]`` completed segments, modulo 256
+
+Bits not listed read as 0 and ignore writes. Addresses 9 to 15 read as 0 and
+ignore writes, and both are acknowledged.
+
+``ITER`` and the taps are staging registers. A read returns the staging
+value. An apply write copies all of them at once to the active settings and
+transfers those to the core, and its ``reg_ack`` rises only after the core has
+taken them. A segment is detected with the active settings that the core held
+when its ``smp_first`` beat was accepted.
+
+``STATUS`` shows the core's state as received by the last settings transfer,
+at most about 20 ``clk`` and ``reg_clk`` cycles old. Busy is 1 while a segment
+is held in a sample pair, being detected or being drained. The count
+increments when a segment's ``llr_last`` beat transfers.
+
+Ordering
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - Apply acknowledged before a ``smp_first`` beat is accepted
+     - That segment uses the new settings
+   * - Apply requested after a ``smp_first`` beat was accepted
+     - That segment and every earlier one use the old settings
+   * - Apply in progress while a ``smp_first`` beat is accepted
+     - The order is free: the segment uses the old or the new settings, whole,
+       never a mix
+   * - Staging write (taps or ``ITER``) without apply
+     - No segment sees it until the next apply
+   * - Apply while the previous settings transfer is in flight
+     - The apply waits for the transfer to complete, then copies and
+       transfers; its ``reg_ack`` is delayed accordingly
+   * - Read of ``STATUS`` while a segment completes
+     - The order is free: the count includes the segment or not
+   * - Sample beats while detection and drain run
+     - Independent: the packer fills the other sample pair
+
+To change the target from a given segment on, you write the staging
+registers, write the apply bit, wait for its ``reg_ack``, and only then send
+that segment's ``smp_first`` beat. Settings never change for a segment that
+has already been accepted.
+
+Resets
+------
+
+Both resets are asserted and released synchronously to their own clock,
+through two flip-flops. Hold each reset low for at least four cycles of its
+clock, with the clock running. ``test_mode`` bypasses the synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - Core reset (``rst_n``), register domain running
+     - Within two ``clk`` edges of ``rst_n`` falling, ``smp_ready`` and
+       ``llr_valid`` are low. Segments in the sample pairs, in detection and
+       in the drain are discarded, and the completed-segment count returns to
+       0. The register file keeps its values
+   * - After a core reset ends
+     - ``smp_ready`` stays low until the core has received the settings from
+       the register domain, a few cycles. The packer then drops beats until a
+       beat with ``smp_first``. ``llr_valid`` stays low until a new segment has
+       been detected. An apply requested during the reset is acknowledged once
+       the core has left reset and taken the settings
+   * - Register-domain reset (``reg_rst_n``), core running
+     - Within two ``reg_clk`` edges ``reg_ack`` is low. Every register returns
+       to its reset value, and the reset values are transferred to the core at
+       once. Segments already accepted keep their settings
+   * - After a register-domain reset ends
+     - A ``reg_req`` that is high is served as a new request
+   * - Read of ``STATUS`` during a core reset
+     - Returns the last status received, or busy 0 and count 0 once the first
+       transfer after the reset has completed
+
+No port accepts or offers a transfer while the logic behind it is in reset.

@@ -1,0 +1,431 @@
+Galingale-DET specification
+===========================
+
+Galingale-DET is the row-column soft-output detector of a two-dimensional
+magnetic recording read channel. It takes one segment of eight tracks by 512
+bit cells, runs max-log-MAP (BCJR) recursions along the tracks and across them
+for one to four iterations, and sends a posteriori LLRs to the LDPC decoder.
+The block is one flat level, ``galingale_det``, in ASAP7 at 1.0625 GHz
+(period 0.941 ns).
+
+Port behaviour, the register map and reset behaviour are in
+``doc/interface.rst``. This document fixes the arithmetic, the schedule, the
+memories, the clocking and the floorplan. The reference model
+(``model/galingale_model.py``) implements the arithmetic below and is the
+golden result for every LLR the block sends.
+
+Function
+--------
+
+A segment is an array of samples ``y(t, c)`` for track ``t`` = 0 to 7 and
+column ``c`` = 0 to 511. Each iteration is a row pass followed by a column
+pass.
+
+* A row pass detects each track along its 512 columns against the down-track
+  target ``h0, h1, h2``. Its priors are the extrinsics of the previous column
+  pass, or zero in the first iteration.
+* A column pass detects each column across its eight tracks against the
+  cross-track target ``g0, g1, g2``. Its priors are the extrinsics of the row
+  pass just finished.
+
+Each pass writes its extrinsics over the priors it read. The column pass of
+the last iteration writes output LLRs instead, and the drain sends them one
+column per beat.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Range
+   * - Sample ``y``
+     - 8-bit two's complement
+     - -128 to 127
+   * - Tap ``h0`` to ``h2``, ``g0`` to ``g2``
+     - 8-bit two's complement
+     - -128 to 127
+   * - Prior ``La``, extrinsic, output LLR
+     - 6-bit two's complement
+     - -32 to 31
+   * - Branch metric ``BM``
+     - 6-bit unsigned
+     - 0 to 63
+   * - Branch cost ``gamma``
+     - 7-bit unsigned
+     - 0 to 95
+   * - State metric
+     - 9-bit unsigned, modulo 512
+     - 0 to 511
+   * - LLR before saturation
+     - 12-bit two's complement
+     - -2048 to 2047
+
+An LLR is positive when bit 0 is the more likely value.
+
+Trellis
+-------
+
+Bit ``b`` maps to the symbol ``x = 2b - 1``. A recursion runs over the steps
+``k`` of a sequence (the columns of a track in a row pass, the tracks of a
+column in a column pass). The state after step ``k`` is
+``s = 2*b(k) + b(k-1)``, so state 0 means both bits are 0. The branch from
+state ``p = 2*b(k-1) + b(k-2)`` to state ``s`` carries the input bit
+``b(k) = s >> 1``.
+
+For a target ``(f0, f1, f2)`` the ideal sample of a branch is
+
+``ideal = f0*x(k) + f1*x(k-1) + f2*x(k-2)``
+
+and with ``e = y(k) - ideal`` the branch metric is
+
+``BM = min(63, floor(e*e / 16))``.
+
+Only ``|e| < 32`` needs a squarer, since every larger error saturates. The
+prior ``La`` of step ``k`` adds ``max(La, 0)`` to the branches with
+``b(k) = 1`` and ``max(-La, 0)`` to those with ``b(k) = 0``:
+
+``gamma = BM + (b(k) ? max(La, 0) : max(-La, 0))``.
+
+Recursions
+----------
+
+Metrics are costs, and every recursion keeps the smaller candidate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Recursion
+     - Update for each state
+     - Candidates differ in
+   * - Forward
+     - ``a(k, s) = min over b(k-2) of a(k-1, p) + gamma(k, p, s)``
+     - ``b(k-2)``, so the prior cancels in their difference
+   * - Backward and acquisition
+     - ``B(k-1, p) = min over b(k) of gamma(k, p, s) + B(k, s)``
+     - ``b(k)``, so their difference carries ``La``
+
+Metrics are 9 bits wide, modulo 512, and are never normalized. A compare
+takes the sign of the 9-bit difference of the two candidates. The branch
+part of that difference (``gamma(p0) - gamma(p1)``) is computed outside the
+loop. For the forward recursion it is a 7-bit signed BM difference, and for
+the backward and acquisition recursions it is an 8-bit signed difference that
+includes ``La``. Any two states re-merge within two steps along paths that
+carry the same bits, so two states' metrics differ by at most 158 (forward)
+or 126 (backward) and two candidates by at most 221. The sign of the 9-bit
+difference is therefore exact. The reference model asserts, for every compare
+of every recursion, that the true candidate difference lies within -255 to
+255, and that every metric lies within 255 of the metric of state 0.
+
+When both candidates are equal either may be kept, because the result is the
+same value.
+
+A recursion starts from all-zero metrics at both ends of a track, at both
+edges of a column, and at the far end of each acquisition window. Forward
+metrics at the start are ``a(-1, s) = 0``, and backward metrics at the end
+are ``B(511, s) = 0`` (row) or ``B(7, s) = 0`` (column).
+
+LLR and extrinsic
+-----------------
+
+For step ``k``, each branch has the total
+``T(p, s) = a(k-1, p) + gamma(k, p, s) + B(k, s)``, and
+
+``LLR(k) = min over branches with b(k) = 1 of T - min over branches with b(k) = 0 of T``.
+
+The LLR unit first takes every forward and backward metric relative to state
+0 as a 9-bit signed difference, ``a(k-1, p) - a(k-1, 0)`` and
+``B(k, s) - B(k, 0)``. This is exact because the spread of the metrics is
+below 256. It then adds in 12-bit two's complement. The common offsets cancel
+in the subtraction, so the result equals the exact integer LLR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Formula
+   * - Extrinsic
+     - ``E = LLR - La``, then ``trunc(3*E / 4)`` rounded toward zero, then saturated to -32 to 31
+   * - Output LLR
+     - ``LLR`` saturated to -32 to 31
+
+For example, ``E = -5`` gives ``3*E = -15`` and ``-15 / 4`` rounds toward zero
+to -3. In hardware, add 3 to a negative ``3*E`` before an arithmetic shift
+right by two.
+
+Row pass
+--------
+
+Every recursion advances one trellis step per cycle, and all lanes run in
+lockstep on the same step index. ``LANES`` is 4 (3 is legal for simulation).
+The row pass takes the tracks in ``G = ceil(8 / LANES)`` groups. In group
+``g``, lane ``l`` takes track ``LANES*g + l``, and a lane whose track number
+is 8 or more is masked.
+
+A group is split into eight windows of ``W`` = 64 columns, and each window
+takes one 64-cycle slot. In slot ``s`` (0 to 8) of a group, at cycle offset
+``a`` (0 to 63) of the slot:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Recursion
+     - Slots
+     - Column at offset ``a``
+     - Start
+   * - Forward
+     - 0 to 7
+     - ``64*s + a`` (upward)
+     - zero metrics at column 0, then continuous across windows
+   * - Acquisition
+     - 0 to 6
+     - ``64*(s + 2) - 1 - a`` (window ``s + 1``, downward)
+     - zero metrics at the top of its window
+   * - Backward
+     - 1 to 8
+     - ``64*(s - 1) + 63 - a`` (window ``s - 1``, downward)
+     - the acquisition's final metrics of slot ``s - 1``, or zero metrics in slot 8
+
+The forward writes, for each step ``k``, the word
+``{La(k), y(k), a(k-1, 3), a(k-1, 2), a(k-1, 1), a(k-1, 0)}`` (50 bits, with
+``a(k-1, s)`` in bits ``[9s+8:9s]``, ``y`` in ``[43:36]`` and ``La`` in
+``[49:44]``) into window-store RAM ``s mod 2`` at address ``a``. The backward
+reads that word at address ``63 - a`` of RAM ``(s - 1) mod 2`` at the same
+cycle offset from its slot start as the forward wrote it. Any other lag asks a
+single-port RAM for a read and a write in one cycle. For every column it walks
+it computes ``LLR`` and the extrinsic from the stored forward metrics, the
+stored sample and prior, and its own metrics ``B(k, s)`` before the update.
+
+The forward and acquisition read columns ``c`` and ``c'`` with
+``c + c' = 128*(s + 1) - 1``, which is odd, so they always read different
+sample RAMs, and ``c' mod 4 = 3 - (c mod 4)``, so they always read different
+extrinsic RAMs. The acquisition issues its addresses in the same cycle as the
+forward. Its final metrics are held in a handoff register for the backward,
+because the acquisition restarts at once.
+
+Each column read is broadcast to every lane, and each lane takes the bits of
+its own track. The backward writes one extrinsic word per cycle with the bit
+mask set for the group's unmasked tracks. Each backward's group mask and
+start selection travel down its own pipeline with its data, because its last
+writes fall after the sequencer has moved on.
+
+The next group's slot 0 is the previous group's slot 8, so a row pass takes
+``8*G + 1`` slots: 17 slots (1,088 cycles) with four lanes and 25 with three,
+plus pipeline latency. In the shared slot the new forward writes RAM 0 while
+the old backward reads RAM 1.
+
+Column pass
+-----------
+
+Lane ``l`` takes columns ``LANES*j + l`` for ``j`` = 0 to ``J - 1``, with
+``J = ceil(512 / LANES)``, and a lane whose column number is 512 or more is
+masked. One slot is 8 cycles. In slot ``j`` every lane's forward walks tracks
+0 to 7 of its column ``LANES*j + l`` (track ``a`` at offset ``a``) and writes
+window-store RAM ``j mod 2`` at address ``a``. Every lane's backward walks its
+previous column, track ``7 - a`` at offset ``a``, from RAM ``(j - 1) mod 2``.
+The acquisition recursion is idle and its clock is gated off.
+
+Each lane holds two column registers, the current one and the next one, of 64
+sample bits and 48 prior bits each. It loads the next column during the
+previous slot, at a cycle offset of its own, so that each sample RAM and each
+extrinsic RAM serves at most one read per cycle. The first columns are loaded
+in a preload slot. Each lane writes one whole extrinsic word (48 bits) per
+slot, at a cycle offset of its own, to RAM ``c mod 4`` through the lane-to-RAM
+select.
+
+A column pass takes ``J + 2`` slots with the preload and the last backward:
+130 slots (1,040 cycles) with four lanes and 173 with three, plus pipeline
+latency.
+
+Segment
+-------
+
+The sequencer starts a segment when a sample pair is full and the previous
+segment's drain has finished. Passes do not overlap: a pass starts when the
+last write of the previous pass has completed, so no in-place update is read
+early. The first row pass uses priors of zero and does not read the extrinsic
+RAMs, whose contents are left from the previous segment. The sample pair is
+released after the last pass, and the drain then reads the extrinsic RAMs in
+column order.
+
+A segment is detected with the settings (taps and iteration count) that were
+in the core when its ``smp_first`` beat was accepted. The packer takes a
+snapshot of them for each sample pair, so a segment already received is never
+detected with settings applied later. ``doc/interface.rst`` gives the host's
+ordering rule.
+
+Throughput
+----------
+
+With four lanes and three iterations a segment takes about
+``3 * (1,088 + 1,040 + 40) + 512 + 50 = 7,066`` cycles of ``clk`` from the
+start of detection to its last LLR beat, against the required 7,800. At
+1.0625 GHz that is 4,096 bits in 6.65 us, about 616 Mb/s. The next segment's
+samples are loaded into the other pair while this one is detected, so the
+figure is also the steady-state time between segments.
+
+Three lanes take about ``3 * (1,600 + 1,384 + 40) + 562 = 9,630`` cycles and
+cannot meet 7,800. The implemented block therefore has ``LANES = 4``. The
+lane count is chosen first by the throughput limit and only then by the cell
+count, and a three-lane build is simulated against the model but not
+implemented.
+
+The testbench's workload run prints ``FIGURE segment_cycles N``: the
+steady-state number of ``clk`` cycles between the last LLR beats of
+consecutive segments, with three iterations, samples always available and
+``llr_ready`` held high.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Use
+   * - ``u_sample_bank/u_ram[0..3]``
+     - ``fakeram_256x64``, single port
+     - Two segments, ping-pong. Pair 0 is RAM 0 (even columns) and RAM 1 (odd
+       columns), pair 1 is RAM 2 and RAM 3. One column per word, track ``t``
+       in bits ``[8t+7:8t]``, address ``c / 2``.
+   * - ``u_extr_bank/u_ram[0..3]``
+     - ``fakeregfile_128x64``, one read and one write port, bit mask
+     - Extrinsics of one segment, later its output LLRs. Column ``c`` in RAM
+       ``c mod 4`` at address ``c / 4``, track ``t`` in bits ``[6t+5:6t]``,
+       bits ``[63:48]`` unused.
+   * - ``u_window_store/u_ram[0..1]``
+     - ``fakeram7_64x256``, single port
+     - Window ``w`` (row pass) or slot ``j`` (column pass) uses RAM ``w mod
+       2``. Lane ``l`` owns bits ``[50l+49:50l]``, bits ``[255:200]`` are
+       unused.
+
+Every RAM returns read data one clock after the address. Each RAM is
+instantiated only through its wrapper (``det_sram_256x64``,
+``det_sram_128x64``, ``det_sram_64x256``), which takes separate read and write
+requests. In simulation the wrapper asserts that a single-port RAM never gets
+a read and a write in one cycle, and that no RAM is read and written at the
+same address in one cycle.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Contents
+   * - Sample and extrinsic banks
+     - ``det_sample_bank``, ``det_extr_bank``, ``det_transpose``
+     - The eight bank RAMs, their address and enable logic, the bank-side read
+       muxes and the lane-side distribution, and the extrinsic write assembly
+   * - Detector lanes
+     - ``det_lane`` (``LANES`` copies), ``det_bmu``, ``det_acs``, ``det_llr``
+     - Three branch-metric units, three recursions and the LLR and extrinsic
+       unit per lane
+   * - Window store
+     - ``det_window_store``
+     - The two 64x256 RAMs and their addressing
+   * - Input packer and LLR drain
+     - ``det_packer``, ``det_drain``
+     - Sample port to sample banks, extrinsic banks to LLR port
+   * - Iteration sequencer and register port
+     - ``det_sequencer``, ``det_regs``
+     - Pass, group, window and slot counters, the register file on
+       ``reg_clk`` and its crossing into the core
+   * - Wrappers
+     - ``det_sram_256x64``, ``det_sram_128x64``, ``det_sram_64x256``,
+       ``det_clock_gate``, ``det_sync``, ``det_reset_sync``
+     - Every SRAM, clock gate and synchronizer
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``reg_clk``
+     - Case analysis
+   * - ``func``
+     - 0.941 ns
+     - 4.0 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+The two clocks are asynchronous. Settings cross from ``reg_clk`` to ``clk``,
+and status back, over one four-phase request and acknowledge pair through
+``det_sync``. The register side holds the settings stable while its request is
+high, and the core side holds the status stable while its acknowledge is high.
+The register side starts a new transfer as soon as the previous one has
+completed, so the core always receives the current settings within a few
+cycles, also after either side alone has been reset.
+
+Each reset is synchronized to its clock in both assertion and release by
+``det_reset_sync`` (two flip-flops), and ``test_mode`` bypasses the
+synchronizer. The logic and the port gates (``smp_ready``, ``llr_valid``,
+``reg_ack``) use that synchronized reset, so both change on the same clock
+edge and the path to each port is timed. No ASAP7 scan flip-flop has an
+asynchronous reset, so every flip-flop has a synchronous reset or none. The
+domain's reset is ORed into every clock-gate enable, so gated registers see
+their reset.
+
+Clock gates (``det_clock_gate`` on the ASAP7 ICG cell) are placed per
+recursion, per lane's LLR unit, on the bank pipelines, the drain and the
+register file. Synthesis may infer more on enabled registers. The test enable
+of every clock gate, instantiated or inferred, is ``scan_en``.
+
+Full scan uses ``SCAN_CHAINS`` chains, set at the first synthesis so that no
+chain holds more than 300 flip-flops: one chain for the register domain and
+the rest balanced over the core. Only the reset synchronizers stay off the
+chains, and no chain ends on a synchronizer's first stage. Flip-flops are
+swapped for scan flip-flops after the floorplan and stitched by location
+after global placement. The RTL declares the scan ports, with ``scan_out``
+tied low until stitching.
+
+Floorplan
+---------
+
+Utilization is the standard-cell area (after scan replacement) plus the
+macro area, over the core area, at the floorplan. The macros take
+7,045 um2 (four 702, four 281, two 1,556). The die is a rectangle with a
+width-to-height ratio of 1.4 at a starting utilization of 56 percent. The
+first synthesis gives the standard-cell area and therefore the outline, which
+is fixed at RTL freeze and written into ``flow/floorplan.tcl``.
+
+Data flows west to east. The sample RAMs sit at the west in two columns whose
+pin edges face a shared channel that holds the packer and the bank-side
+muxes. The lanes sit in the center. The two window-store RAMs are stacked
+east of the lanes with their pins facing west. The extrinsic RAMs sit at the
+east in two columns facing a channel that holds the drain and the write
+assembly. The sequencer and the register file sit at the north center. No pin
+edge faces another macro closer than 5 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+   * - ``smp_*``
+     - west
+   * - ``llr_*``
+     - east
+   * - ``reg_*`` (with ``reg_clk`` and ``reg_rst_n``)
+     - north
+   * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - south
+
+The SRAM clock pins are taken off the macro tree and hung on the register
+tree after clock tree synthesis, so that each SRAM's clock arrives within
+20 ps of its launching and capturing flip-flops at the fast corner. Each
+macro input then needs room for about five hold buffers near its pin. Signal
+routing uses M2 to M7. The power grid has M1 and M2 rails, straps on M5 and
+M6 that also reach the macros' M4 supply pins, and a mesh on M8 and M9, which
+carry no signal.
