@@ -113,8 +113,9 @@ part of that difference (``gamma(p0) - gamma(p1)``) is computed outside the
 loop. For the forward recursion it is a 7-bit signed BM difference, and for
 the backward and acquisition recursions it is an 8-bit signed difference that
 includes ``La``. Any two states re-merge within two steps along paths that
-carry the same bits, so two states' metrics differ by at most 158 (forward)
-or 126 (backward) and two candidates by at most 221. The sign of the 9-bit
+carry the same bits, so two states' metrics differ by at most 190 (forward,
+where two priors of up to 32 can differ) or 126 (backward), and two candidates
+by at most 221. The LLR before saturation stays within -221 to 221. The sign of the 9-bit
 difference is therefore exact. The reference model asserts, for every compare
 of every recursion, that the true candidate difference lies within -255 to
 255, and that every metric lies within 255 of the metric of state 0.
@@ -182,7 +183,7 @@ takes one 64-cycle slot. In slot ``s`` (0 to 8) of a group, at cycle offset
    * - Acquisition
      - 0 to 6
      - ``64*(s + 2) - 1 - a`` (window ``s + 1``, downward)
-     - zero metrics at the top of its window
+     - zero metrics above its highest column
    * - Backward
      - 1 to 8
      - ``64*(s - 1) + 63 - a`` (window ``s - 1``, downward)
@@ -266,7 +267,7 @@ start of detection to its last LLR beat, against the required 7,800. At
 samples are loaded into the other pair while this one is detected, so the
 figure is also the steady-state time between segments.
 
-Three lanes take about ``3 * (1,600 + 1,384 + 40) + 562 = 9,630`` cycles and
+Three lanes take about ``3 * (1,600 + 1,384 + 40) + 562 = 9,634`` cycles and
 cannot meet 7,800. The implemented block therefore has ``LANES = 4``. The
 lane count is chosen first by the throughput limit and only then by the cell
 count, and a three-lane build is simulated against the model but not
