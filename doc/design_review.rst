@@ -1,0 +1,134 @@
+Galingale-DET design review
+===========================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each fault below was shown
+with a concrete failing case. The plan and then the specification were fixed
+for every one, and each row names the test or run that covers it. A second
+reading of the plan added the cases C1 to C3.
+
+Bench runs are named as the testbench's plusargs (``+test=NAME``), and
+results are those of the run recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Backward and acquisition compares assumed that the prior cancels. With
+       equal backward metrics, BM 30 for b = 0, BM 15 for b = 1 and La = +20,
+       the true candidates are 30 and 35, but a compare on branch metrics
+       alone picks b = 1.
+     - high
+     - Backward and acquisition differences include La (8 signed bits). The
+       bound on candidate differences is 221, so 9-bit modulo stays exact.
+     - Bench run ``extreme`` (priors at +31 and -32, taps at 127 and -128)
+       against the model, and the model's own assertion on every compare.
+   * - R2
+     - The single-port window store has one legal backward lag. A backward
+       two cycles late asks RAM 0 for a write and a read at different
+       addresses in one cycle, and one access is lost.
+     - medium
+     - The backward reads with the forward's offset from its slot start in
+       both passes, and the acquisition's final metrics pass through a
+       handoff register.
+     - The SRAM wrapper assertions, active in every bench run.
+   * - R3
+     - With three lanes, tracks 3 and 7 and 128 columns were never detected,
+       and column 3 went to the wrong RAM.
+     - high
+     - Track ``LANES*g + l``, column ``LANES*j + l`` and extrinsic RAM
+       ``c mod 4`` through a lane-to-RAM select.
+     - The three-lane run (``tests/lanes3``) against the model in CI.
+   * - R4
+     - A reset could let a port complete a transfer while the logic behind it
+       was already in reset, and a gated register file missed its reset.
+     - high
+     - The port gates of ``smp_ready``, ``llr_valid`` and ``reg_ack`` use the
+       domain's synchronized reset, and the reset is ORed into every
+       clock-gate enable.
+     - Bench runs ``core_reset_segment``, ``core_reset_drain`` and
+       ``reg_reset``.
+   * - R5
+     - A registered ``llr_ready`` sends a beat twice, and a registered
+       ``reg_req`` after a one-cycle acknowledge replays a request.
+     - medium
+     - ``llr_ready`` drives the output register's load enable directly, and
+       the register port is a four-phase handshake.
+     - Bench runs ``stalls`` and ``reg_access``, and the workload's
+       ``segment_cycles`` figure.
+   * - R6
+     - A core reset in mid-segment leaves the packer misframed, and one in
+       mid-drain leaves a frame without ``llr_last``.
+     - medium
+     - ``smp_first`` and ``llr_first`` mark column 0, and after a core reset
+       the packer drops beats until ``smp_first``.
+     - Bench runs ``core_reset_segment`` and ``core_reset_drain``.
+   * - R7
+     - SRAM clock arrival was not budgeted, so hold repair could need about
+       16,000 buffers.
+     - high
+     - SRAM clock pins hang on the register tree after clock tree synthesis,
+       within 20 ps of their flip-flops at the fast corner.
+     - The clock-tree stage report and hold-buffer count in ``runs/``.
+   * - R8
+     - Fifteen core chains of at most 300 cannot hold about 4,700 core
+       flip-flops.
+     - medium
+     - The chain count is set at the first synthesis so that no chain exceeds
+       300.
+     - The floorplan and scan check in CI, and the scan shift simulation.
+   * - R9
+     - Inferred clock gates had no test enable, so a chain through them stops
+       in shift mode.
+     - medium
+     - Every clock gate's test enable is ``scan_en``.
+     - The floorplan and scan check in CI, and the scan shift simulation.
+   * - R10
+     - The three taps take three writes, and a segment starting between them
+       runs on a mix of old and new taps.
+     - medium
+     - Staging registers and an apply bit that copies them all at once.
+     - Bench run ``staging``.
+   * - R11
+     - One column register per lane is overwritten before use in the column
+       pass.
+     - medium
+     - Two column registers per lane, and each backward's mask and start
+       selection travel with its pipeline.
+     - Bench runs ``workload`` and ``iters`` against the model, and the SRAM
+       wrapper assertions.
+   * - C1
+     - The asynchronously asserted reset reached ``smp_ready``,
+       ``llr_valid`` and ``reg_ack`` through their AND gates and could change
+       them inside a running neighbour's setup window.
+     - medium
+     - Each reset is synchronized in both assertion and release, and the port
+       gates and the logic use that reset, so both change on one clock edge
+       and the path to the port is timed.
+     - Bench runs ``core_reset_segment``, ``core_reset_drain`` and
+       ``reg_reset`` (outputs low within two edges), and the timed paths from
+       the reset flip-flops to the ports in sign-off timing.
+   * - C2
+     - A segment already received into the other sample pair was detected
+       with taps applied afterwards for a later segment, because the settings
+       were taken when detection started.
+     - medium
+     - The packer snapshots the settings per sample pair when it accepts the
+       ``smp_first`` beat, and an apply is acknowledged only after the core
+       has taken the settings.
+     - Bench run ``staging`` and the ordering table of the interface
+       document.
+   * - C3
+     - The lane-count rule (nearest to 48,000 cells) could choose three lanes,
+       which need about 9,630 cycles a segment against the limit of 7,800.
+     - medium
+     - The throughput limit decides the lane count before the cell count, so
+       ``LANES`` is 4 for the implemented block.
+     - The workload's ``segment_cycles`` figure in sign-off, and the
+       first-synthesis run record of both cell counts.
