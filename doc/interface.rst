@@ -217,8 +217,8 @@ Registers
      - ``ITER``
      - read, write
      - 3
-     - ``[2:0]`` iteration count, 1 to 4. A write outside 1 to 4 is
-       acknowledged and ignored
+     - ``[2:0]`` iteration count, 1 to 4. A write whose bits ``[2:0]`` hold
+       0, 5, 6 or 7 is acknowledged and ignored
    * - 2, 3, 4
      - ``DT_TAP0`` to ``DT_TAP2``
      - read, write
@@ -246,7 +246,7 @@ when its ``smp_first`` beat was accepted.
 
 ``STATUS`` shows the core's state as received by the last settings transfer,
 at most about 20 ``clk`` and ``reg_clk`` cycles old. Busy is 1 while a segment
-is held in a sample pair, being detected or being drained. The count
+is being received, held in a sample pair, detected or drained. The count
 increments when a segment's ``llr_last`` beat transfers.
 
 Ordering

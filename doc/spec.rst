@@ -243,8 +243,9 @@ latency.
 Segment
 -------
 
-The sequencer starts a segment when a sample pair is full and the previous
-segment's drain has finished. Passes do not overlap: a pass starts when the
+The sequencer starts a segment when a sample pair is full and the drain has
+read the previous segment's last column from the extrinsic RAMs. The last
+beats may still wait in the drain's prefetch buffer. Passes do not overlap: a pass starts when the
 last write of the previous pass has completed, so no in-place update is read
 early. The first row pass uses priors of zero and does not read the extrinsic
 RAMs, whose contents are left from the previous segment. The sample pair is
@@ -287,23 +288,24 @@ Memories
    * - Instances
      - Macro
      - Use
-   * - ``u_sample_bank/u_ram[0..3]``
+   * - ``u_sample_bank/u_ram[0..3]/u_sram/u_macro``
      - ``fakeram_256x64``, single port
      - Two segments, ping-pong. Pair 0 is RAM 0 (even columns) and RAM 1 (odd
        columns), pair 1 is RAM 2 and RAM 3. One column per word, track ``t``
        in bits ``[8t+7:8t]``, address ``c / 2``.
-   * - ``u_extr_bank/u_ram[0..3]``
+   * - ``u_extr_bank/u_ram[0..3]/u_sram/u_macro``
      - ``fakeregfile_128x64``, one read and one write port, bit mask
      - Extrinsics of one segment, later its output LLRs. Column ``c`` in RAM
        ``c mod 4`` at address ``c / 4``, track ``t`` in bits ``[6t+5:6t]``,
        bits ``[63:48]`` unused.
-   * - ``u_window_store/u_ram[0..1]``
+   * - ``u_window_store/u_ram[0..1]/u_sram/u_macro``
      - ``fakeram7_64x256``, single port
      - Window ``w`` (row pass) or slot ``j`` (column pass) uses RAM ``w mod
        2``. Lane ``l`` owns bits ``[50l+49:50l]``, bits ``[255:200]`` are
        unused.
 
-Every RAM returns read data one clock after the address. Each RAM is
+``u_ram[i]`` is the generate block, ``u_sram`` the wrapper and ``u_macro`` the
+macro. Every RAM returns read data one clock after the address. Each RAM is
 instantiated only through its wrapper (``det_sram_256x64``,
 ``det_sram_128x64``, ``det_sram_64x256``), which takes separate read and write
 requests. In simulation the wrapper asserts that a single-port RAM never gets
@@ -379,8 +381,9 @@ domain's reset is ORed into every clock-gate enable, so gated registers see
 their reset.
 
 Clock gates (``det_clock_gate`` on the ASAP7 ICG cell) are placed per
-recursion, per lane's LLR unit, on the bank pipelines, the drain and the
-register file. Synthesis may infer more on enabled registers. The test enable
+recursion, per lane's LLR unit, on the bank pipelines, the window-store
+pipeline, the transpose column registers and write history, the drain and its
+LLR output register, and the register file. Synthesis may infer more on enabled registers. The test enable
 of every clock gate, instantiated or inferred, is ``scan_en``.
 
 Full scan uses ``SCAN_CHAINS`` chains, set at the first synthesis so that no

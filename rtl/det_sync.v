@@ -1,0 +1,18 @@
+// Two-stage synchronizer
+
+module det_sync #(
+    parameter WIDTH = 1
+) (
+    input  wire             clk,
+    input  wire [WIDTH-1:0] d,
+    output reg  [WIDTH-1:0] q
+);
+
+    reg [WIDTH-1:0] meta;
+
+    always @(posedge clk) begin
+        meta <= d;
+        q <= meta;
+    end
+
+endmodule
