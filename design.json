@@ -23,24 +23,45 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "reg_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "galingale_tb",
-    "files": ["tb/galingale_tb.sv"],
+    "files": [
+      "tb/galingale_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=iters",
       "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
       "+test=extreme",
       "+test=core_reset_segment",
       "+test=core_reset_drain",
@@ -52,9 +73,25 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/galingale_model.py",
-  "macros": ["fakeram_256x64", "fakeregfile_128x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/galingale_det.func.sdc", "constraints/galingale_det.shift.sdc"]},
-  "goal": {"figure": "bench_segment_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/galingale_det.func.sdc",
+      "constraints/galingale_det.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_segment_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

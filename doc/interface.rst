@@ -235,8 +235,9 @@ Registers
      - 0
      - ``[0]`` busy, ``[15:8]`` completed segments, modulo 256
 
-Bits not listed read as 0 and ignore writes. Addresses 9 to 15 read as 0 and
-ignore writes, and both are acknowledged.
+Bits not listed read as 0 and ignore writes. A write to ``STATUS`` and any
+access to addresses 9 to 15 are acknowledged and have no effect, and those
+addresses read as 0.
 
 ``ITER`` and the taps are staging registers. A read returns the staging
 value. An apply write copies all of them at once to the active settings and
@@ -298,7 +299,8 @@ clock, with the clock running. ``test_mode`` bypasses the synchronizers.
        0. The register file keeps its values
    * - After a core reset ends
      - ``smp_ready`` stays low until the core has received the settings from
-       the register domain, a few cycles. The packer then drops beats until a
+       the register domain, within 32 ``clk`` cycles while the register
+       domain is out of reset. The packer then drops beats until a
        beat with ``smp_first``. ``llr_valid`` stays low until a new segment has
        been detected. An apply requested during the reset is acknowledged once
        the core has left reset and taken the settings
