@@ -1,0 +1,74 @@
+# Pin placement
+
+source flow/common.tcl
+open_stage 2_macros
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_width [um [$die xMax]]
+set die_height [um [$die yMax]]
+
+proc ports {pattern} {
+    lsort -dictionary [lmap term [[ord::get_db_block] getBTerms] {
+        set name [$term getName]
+        if {![string match $pattern $name]} continue
+        set name
+    }]
+}
+
+# Edge segment as a share of its length, centred
+proc segment {edge share} {
+    global die_width die_height
+    set length [expr {$edge in {left right} ? $die_height : $die_width}]
+    set low [expr {$length * (1 - $share) / 2}]
+    format "%s:%.3f-%.3f" $edge $low [expr {$length - $low}]
+}
+
+# Samples west, in bit order
+set samples [concat smp_valid smp_first [ports smp_data*] smp_ready]
+set_io_pin_constraint -region [segment left 0.8] -pin_names $samples
+set_io_pin_constraint -group -order -pin_names $samples
+
+# LLRs east, in bit order
+set llrs [concat llr_valid llr_first llr_last [ports llr_data*] llr_ready]
+set_io_pin_constraint -region [segment right 0.8] -pin_names $llrs
+set_io_pin_constraint -group -order -pin_names $llrs
+
+# Register port north centre, above the sequencer
+set registers [concat reg_clk reg_rst_n reg_req reg_we [ports reg_addr*] [ports reg_wdata*] reg_ack [ports reg_rdata*]]
+set_io_pin_constraint -region [segment top 0.1] -pin_names $registers
+set_io_pin_constraint -group -order -pin_names $registers
+
+# Clock, reset and test south, the clock in the middle
+set core_control {scan_en rst_n clk test_mode}
+set_io_pin_constraint -region [segment bottom 0.1] -pin_names $core_control
+set_io_pin_constraint -group -order -pin_names $core_control
+
+# Scan ports south: the register-domain chain beside the clock, the core chains spread
+# from west to east in index order, each pair under the stripe that its chain covers
+set chains [llength [ports scan_in*]]
+set pitch 0.048
+set offset 0.012
+proc put_pin {name x} {
+    global pitch offset pin_ver_layer
+    set x [expr {$offset + round(($x - $offset) / $pitch) * $pitch}]
+    place_pin -pin_name $name -layer $pin_ver_layer -location [list $x 0] -pin_size {0.024 0.096} -force_to_die_boundary
+}
+set centre [expr {$die_width / 2}]
+put_pin {scan_in[0]} [expr {$centre + 0.06 * $die_width}]
+put_pin {scan_out[0]} [expr {$centre + 0.06 * $die_width + 1.0}]
+set block_core [$block getCoreArea]
+set west [um [$block_core xMin]]
+set stripe [expr {([um [$block_core xMax]] - $west) / ($chains - 1)}]
+for {set chain 1} {$chain < $chains} {incr chain} {
+    set x [expr {$west + ($chain - 0.5) * $stripe}]
+    if {abs($x - $centre) < 0.06 * $die_width + 2.0} {
+        set x [expr {$x < $centre ? $centre - 0.06 * $die_width - 2.0 : $centre + 0.06 * $die_width + 3.0}]
+    }
+    put_pin "scan_in\[$chain\]" [expr {$x - 0.5}]
+    put_pin "scan_out\[$chain\]" [expr {$x + 0.5}]
+}
+
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 5 -min_distance 0.192
+
+save_stage 3_pins

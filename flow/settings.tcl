@@ -1,0 +1,117 @@
+# Galingale-DET flow settings
+
+set design galingale_det
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# Platform
+if {[info exists ::env(PLATFORM_DIR)]} {
+    set platform_dir $::env(PLATFORM_DIR)
+} else {
+    set platform_dir $::env(FLOW_HOME)/platforms/asap7
+}
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set site asap7sc7p5t
+set vts {LVT RVT SLVT}
+set cell_lefs {}
+foreach vt {L R SL} {
+    lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+
+# Liberty for each corner, standard cells first so that ps and fF stay the units
+set lib_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
+foreach corner {SS FF TT} {
+    set libs($corner) {}
+    foreach vt $vts {
+        foreach {kind date} $lib_dates {
+            set name $lib_dir/asap7sc7p5t_${kind}_${vt}_${corner}_nldm_$date.lib
+            if {$kind ne "SEQ"} {
+                append name .gz
+            }
+            lappend libs($corner) $name
+        }
+    }
+}
+
+# Macros
+set macro_masters {fakeram_256x64 fakeregfile_128x64 fakeram7_64x256}
+set macro_lefs [lmap master $macro_masters {string cat $platform_dir/lef/$master.lef}]
+set macro_libs [lmap master $macro_masters {string cat $lib_dir/$master.lib}]
+
+# Cells kept out of synthesis and repair
+# DFFHQx4 has no scan twin, so synthesis maps to DFFHQN alone, which is swapped for SDFH.
+set dont_use_layout {
+    *x1p*_ASAP7* *xp*_ASAP7*
+    DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* DHL* DLL*
+    ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+}
+set dont_use_synth [concat $dont_use_layout SDFH*]
+set clock_gate_cell ICGx1_ASAP7_75t_R
+set tie_high {TIEHIx1_ASAP7_75t_R H}
+set tie_low {TIELOx1_ASAP7_75t_R L}
+
+# Constraints
+set sdc_func constraints/$design.func.sdc
+set sdc_include_dir /opt/signoff
+
+# Floorplan
+set utilization 0.56
+set aspect_ratio 1.4
+set core_margin 2.16
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# Macro placement
+# A gap between macros is either narrower than both halos, so that it holds no row,
+# or wide enough for rows with taps. Pinless backs of macros face each other or the
+# core edge.
+set macro_halo 2.0
+set tap_row_min 14.0
+set pin_clearance 5.0
+set sample_channel 20.0
+set extrinsic_channel 20.0
+set stack_gap 1.08
+set back_gap 1.08
+
+# Pins
+set pin_hor_layer M4
+set pin_ver_layer M5
+
+# Routing layers
+set min_signal_layer M2
+set max_signal_layer M7
+set min_clock_layer M4
+set max_clock_layer M7
+
+# Power grid
+# Rails on M1 and M2, straps on M5 and M6 that also cross the macros' M4 supply pins,
+# and a mesh on M8 and M9 with its pins on M9. M6 and M8 both run horizontally, so
+# narrow M7 straps under the M9 straps join them.
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_pitch 5.4
+set m5_strap {-width 0.12 -spacing 0.072 -offset 0.3}
+set m6_strap {-width 0.288 -spacing 0.096 -offset 0.513}
+set mesh_pitch 21.6
+set m7_strap {-width 0.544 -spacing 2.528 -offset 2.528}
+set mesh_strap {-width 1.6 -spacing 2.0 -offset 2.0}
+set macro_grid_halo 1.0
+# The deck wants 45 nm between V6 and V7 cuts, where pdngen leaves 34.
+set upper_cut_pitch 0.078
+set top_cut_pitch 0.114
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Scan: one chain for each scan_in port of the top
+set scan_max_length 300
+
+# Placement
+set place_density 0.62
+
+# Repair
+set setup_margin 0
+
+# Build folder and stage databases
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/flow"}]
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/synth/$design.synth.v"}]
