@@ -82,8 +82,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/galingale_det.func.sdc",
-      "constraints/galingale_det.shift.sdc"
+      "constraints/galingale_det.func.sdc"
     ]
   },
   "goal": {

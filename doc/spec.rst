@@ -386,9 +386,12 @@ pipeline, the transpose column registers and write history, the drain and its
 LLR output register, and the register file. Synthesis may infer more on enabled registers. The test enable
 of every clock gate, instantiated or inferred, is ``scan_en``.
 
-Full scan uses ``SCAN_CHAINS`` chains, set at the first synthesis so that no
-chain holds more than 300 flip-flops: one chain for the register domain and
-the rest balanced over the core. Only the reset synchronizers stay off the
+Full scan uses ``SCAN_CHAINS`` = 32 chains: one chain for the register
+domain and the rest balanced over the core. The first synthesis gave 8,228
+flip-flops on chains (about 150 in the register domain), so 31 core chains hold
+at most 261 each against the limit of 300. Twenty-eight chains would have
+been the least, but they fill to exactly 300 and leave no room for a later
+register. Only the reset synchronizers stay off the
 chains, and no chain ends on a synchronizer's first stage. Flip-flops are
 swapped for scan flip-flops after the floorplan and stitched by location
 after global placement. The RTL declares the scan ports, with ``scan_out``

@@ -2,7 +2,7 @@
 
 module galingale_det #(
     parameter LANES = 4,
-    parameter SCAN_CHAINS = 28
+    parameter SCAN_CHAINS = 32
 ) (
     input  wire                   clk,
     input  wire                   rst_n,
