@@ -28,3 +28,10 @@ IMAGE_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
 # Design files and libraries, read from the design description and the flow's settings
 DESIGN_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SLOW_LIBERTY = $(shell echo 'source flow/settings.tcl; puts [concat $$libs(SS) $$macro_libs]' | $(TCLSH))
+
+# Simulation of the unit and three-lane benches
+SIM_BUILD = tools/sim_build.sh
+SIM_RUN = tools/sim_run.sh
+
+# Sign-off of the functional checks
+SIGNOFF_RUN = $(SIGNOFF) run -j $(THREADS)
