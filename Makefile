@@ -123,3 +123,22 @@ $(BUILD)/$(DESIGN).placed.png: $(BUILD)/10_detail.odb scripts/layout_image.tcl
 
 clean:
 	rm -rf $(BUILD)
+
+# Functional checks
+.PHONY: model-test lane-test lanes3 bench ci
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+lane-test:
+	SIM_BUILD=$(SIM_BUILD) SIM_RUN=$(SIM_RUN) tests/lane/run_lane_test.sh
+
+lanes3:
+	SIM_TOP=galingale_tb SIM_BUILD=$(SIM_BUILD) SIM_RUN=$(SIM_RUN) tests/lanes3/run.sh
+
+bench:
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_bench
+
+# Continuous integration, as .ci/run calls it
+ci:
+	scripts/ci.sh
