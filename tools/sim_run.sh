@@ -5,4 +5,4 @@
 set -euo pipefail
 list=$1
 shift 2
-exec poppy sim --seed "${SIM_SEED:-1}" -f "$list" ${SIM_TOP:+--top "$SIM_TOP"} "$@"
+exec poppy sim -nospecify --seed "${SIM_SEED:-1}" -f "$list" ${SIM_TOP:+--top "$SIM_TOP"} "$@"

@@ -32,6 +32,7 @@ SLOW_LIBERTY = $(shell echo 'source flow/settings.tcl; puts [concat $$libs(SS) $
 # Simulation of the unit and three-lane benches
 SIM_BUILD = tools/sim_build.sh
 SIM_RUN = tools/sim_run.sh
+export SIM_BUILD SIM_RUN
 
 # Sign-off of the functional checks
 SIGNOFF_RUN = $(SIGNOFF) run -j $(THREADS)
