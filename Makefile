@@ -142,3 +142,27 @@ bench:
 # Continuous integration, as .ci/run calls it
 ci:
 	scripts/ci.sh
+
+# Checks of the stitched netlist, reset behaviour, Vt mix and leakage
+CHECKS := build/checks
+CHECK_DB ?= $(BUILD)/10_detail.odb
+REPORT_LINES := ^(flavour|group|SLVT|LVT|RVT|SRAM|other|macro|total|PASS|FAIL|Error)
+
+.PHONY: scan-shift xcheck xcheck-netlist vt-mix leakage
+
+scan-shift: $(BUILD)/$(DESIGN).8_chains.v
+	$(PYTHON) scripts/scan_shift.py --netlist $< --work $(CHECKS)/scan
+
+xcheck:
+	$(PYTHON) scripts/xcheck.py --work $(CHECKS)/xcheck
+
+xcheck-netlist: $(NETLIST)
+	$(PYTHON) scripts/xcheck.py --netlist $(NETLIST) --work $(CHECKS)/xcheck_netlist
+
+vt-mix: $(CHECK_DB)
+	@mkdir -p $(CHECKS)
+	VT_INPUT=$(CHECK_DB) VT_CHECK=1 $(PNR_RUN) scripts/vt_mix.tcl 2>&1 | tee $(CHECKS)/vt_mix.log | grep -E '$(REPORT_LINES)'
+
+leakage: $(CHECK_DB)
+	@mkdir -p $(CHECKS)
+	LEAKAGE_INPUT=$(CHECK_DB) $(PNR_RUN) scripts/leakage.tcl 2>&1 | tee $(CHECKS)/leakage.log | grep -E '$(REPORT_LINES)'

@@ -287,6 +287,12 @@ Both resets are asserted and released synchronously to their own clock,
 through two flip-flops. Hold each reset low for at least four cycles of its
 clock, with the clock running. ``test_mode`` bypasses the synchronizers.
 
+At power-up you assert both resets and release ``rst_n`` no earlier than
+``reg_rst_n``. Until the register domain has seen its reset, its transfer
+request is undefined, and a core that left reset first could take one
+transfer of undefined settings and raise ``smp_ready`` on them. After
+power-up either reset may be applied alone, as the table below gives.
+
 .. list-table::
    :header-rows: 1
 

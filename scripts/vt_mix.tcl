@@ -1,0 +1,104 @@
+# Threshold voltage mix
+
+source flow/settings.tcl
+
+set input [expr {[info exists ::env(VT_INPUT)] ? $::env(VT_INPUT) : "$build_dir/10_detail.odb"}]
+set judged [expr {[info exists ::env(VT_CHECK)] && $::env(VT_CHECK) eq "1"}]
+set slvt_max 32.0
+set rvt_min 30.0
+
+proc finish {verdict text} {
+    puts "$verdict  vt mix: $text"
+    exit [expr {$verdict eq "PASS" ? 0 : 1}]
+}
+
+# Read the design: a database, a DEF or a netlist
+if {![file exists $input]} {
+    finish FAIL "no design at $input"
+}
+puts "reading $input"
+if {[file extension $input] eq ".odb"} {
+    read_db $input
+} else {
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    if {[file extension $input] eq ".def"} {
+        read_def $input
+    } else {
+        # A netlist links without Liberty here, which the router reports for every master
+        suppress_message ORD 2011
+        read_verilog $input
+        link_design $design
+    }
+}
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+    finish FAIL "no block in $input"
+}
+
+# Sort the instances by flavour. Taps, fillers and decaps have no logic function
+# and are left out. Tie cells count as logic.
+set flavours {SLVT LVT RVT SRAM}
+foreach flavour $flavours {
+    set count($flavour) 0
+    set area($flavour) 0.0
+}
+set physical 0
+set macros 0
+set unknown {}
+set dbu [[ord::get_db] getDbuPerMicron]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} {
+        incr macros
+        continue
+    }
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}
+            || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+        incr physical
+        continue
+    }
+    if {![regexp {_ASAP7_75t_(SL|L|R|SRAM)$} $name -> suffix]} {
+        lappend unknown $name
+        continue
+    }
+    set flavour [dict get {SL SLVT L LVT R RVT SRAM SRAM} $suffix]
+    incr count($flavour)
+    set area($flavour) [expr {$area($flavour) + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+}
+puts "macros: $macros, physical-only cells left out: $physical"
+if {[llength $unknown]} {
+    finish FAIL "[llength $unknown] cells of no known flavour, such as [lindex $unknown 0]"
+}
+
+# Report counts and shares
+set cells 0
+set cell_area 0.0
+foreach flavour $flavours {
+    incr cells $count($flavour)
+    set cell_area [expr {$cell_area + $area($flavour)}]
+}
+if {$cells == 0} {
+    finish FAIL "no standard cells in $input"
+}
+puts [format "%-6s %8s %8s %12s %8s" flavour cells share "area (um2)" share]
+foreach flavour $flavours {
+    set share($flavour) [expr {100.0 * $count($flavour) / $cells}]
+    puts [format "%-6s %8d %7.1f%% %12.1f %7.1f%%" $flavour $count($flavour) $share($flavour) \
+        $area($flavour) [expr {100.0 * $area($flavour) / $cell_area}]]
+}
+puts [format "%-6s %8d %7.1f%% %12.1f %7.1f%%" total $cells 100.0 $cell_area 100.0]
+
+# Judge the shares by cell count
+set summary [format "SLVT %.1f%% (at most %.0f%%), RVT %.1f%% (at least %.0f%%)" \
+    $share(SLVT) $slvt_max $share(RVT) $rvt_min]
+if {!$judged} {
+    finish PASS "reported, not judged: $summary"
+}
+if {$share(SLVT) > $slvt_max || $share(RVT) < $rvt_min} {
+    finish FAIL $summary
+}
+finish PASS $summary
