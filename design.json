@@ -68,7 +68,8 @@
       "+test=reg_reset",
       "+test=reg_access",
       "+test=staging",
-      "+test=first_restart"
+      "+test=first_restart",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/spec.rst",

@@ -246,7 +246,7 @@ taken them. A segment is detected with the active settings that the core held
 when its ``smp_first`` beat was accepted.
 
 ``STATUS`` shows the core's state as received by the last settings transfer,
-at most about 20 ``clk`` and ``reg_clk`` cycles old. Busy is 1 while a segment
+less than 300 ns old. Busy is 1 while a segment
 is being received, held in a sample pair, detected or drained. The count
 increments when a segment's ``llr_last`` beat transfers.
 
@@ -286,6 +286,11 @@ Resets
 Both resets are asserted and released synchronously to their own clock,
 through two flip-flops. Hold each reset low for at least four cycles of its
 clock, with the clock running. ``test_mode`` bypasses the synchronizers.
+
+With ``test_mode`` = 1 the synchronizers are bypassed, so a reset acts
+without their two-edge delay: ``smp_ready``, ``llr_valid`` and ``reg_ack``
+fall as soon as their reset pin does. You change ``test_mode`` only while
+both resets are held.
 
 At power-up you assert both resets and release ``rst_n`` no earlier than
 ``reg_rst_n``. Until the register domain has seen its reset, its transfer
