@@ -20,6 +20,16 @@ EQUIV_RUN = SYNTH=$(SYNTH) EQUIV=$(EQUIV) THREADS=$(THREADS) tools/equiv.sh
 # Sign-off
 SIGNOFF ?= signoff
 EARLY_RUN = $(SIGNOFF) run -j $(THREADS) --early
+SIGNOFF_RUN = $(SIGNOFF) run -j $(THREADS)
+
+# GDS stream, with the platform's layer map and the cells' layouts
+STREAM ?= klayout
+GDS_RUN = $(STREAM) -zz -r
+flow_setting = $(shell echo 'source flow/settings.tcl; puts [concat $(1)]' | $(TCLSH))
+GDS_ENV = GDS_TECH="$(call flow_setting,$$gds_tech)" \
+          GDS_LEFS="$(call flow_setting,$$tech_lef $$cell_lefs $$macro_lefs)" \
+          GDS_CELLS="$(call flow_setting,$$cell_gds)" \
+          GDS_ALLOW_EMPTY="$(call flow_setting,$$gds_allow_empty)"
 
 # Pictures, which the router does not draw
 VIEWER ?= openroad
@@ -34,5 +44,3 @@ SIM_BUILD = tools/sim_build.sh
 SIM_RUN = tools/sim_run.sh
 export SIM_BUILD SIM_RUN
 
-# Sign-off of the functional checks
-SIGNOFF_RUN = $(SIGNOFF) run -j $(THREADS)
