@@ -23,12 +23,14 @@ SHELL := /bin/bash
 .SECONDEXPANSION:
 
 .PHONY: all synth synth-lanes3 floorplan place repair dplace flow-ci check-flow check-floorplan \
-        netlist equiv early timing image clean FORCE
+        netlist equiv early timing image image-routed cts groute droute fill final gds route views signoff \
+        clock-report timing-routed clean FORCE
 
 all: dplace
 
 # Stages and their scripts, in flow order
-STAGES := 1_floorplan 2_macros 3_pins 4_scan 5_taps 6_grid 7_place 8_chains 9_repair 10_detail
+STAGES := 1_floorplan 2_macros 3_pins 4_scan 5_taps 6_grid 7_place 8_chains 9_repair 10_detail \
+          11_cts 12_groute 13_droute 14_fill 15_final
 script_1_floorplan := flow/floorplan.tcl
 script_2_macros := flow/macros.tcl
 script_3_pins := flow/pins.tcl
@@ -39,6 +41,11 @@ script_7_place := flow/place.tcl
 script_8_chains := flow/scan_chains.tcl
 script_9_repair := flow/repair.tcl
 script_10_detail := flow/detail_place.tcl
+script_11_cts := flow/cts.tcl
+script_12_groute := flow/global_route.tcl
+script_13_droute := flow/detail_route.tcl
+script_14_fill := flow/fill.tcl
+script_15_final := flow/final.tcl
 
 # Inputs of each stage: its script, the previous database and the common settings
 inputs_synth := $(RTL) tools/synth.tcl $(SETTINGS)
@@ -86,6 +93,47 @@ floorplan: $(BUILD)/6_grid.odb
 place: $(BUILD)/8_chains.odb
 repair: $(BUILD)/9_repair.odb
 dplace: $(BUILD)/10_detail.odb
+cts: $(BUILD)/11_cts.odb
+groute: $(BUILD)/12_groute.odb
+droute: $(BUILD)/13_droute.odb
+fill: $(BUILD)/14_fill.odb
+final: $(BUILD)/15_final.odb
+route: gds
+
+# GDS of the final layout, with the cells' layouts and the macros as black boxes
+FINAL_DIR := $(BUILD)/final
+gds: $(FINAL_DIR)/$(DESIGN).gds
+$(FINAL_DIR)/$(DESIGN).gds: $(BUILD)/15_final.odb flow/stream_gds.py flow/settings.tcl
+	@echo "== gds"
+	@$(call timed,GDS_DEF=$(FINAL_DIR)/$(DESIGN).def GDS_OUT=$@ $(GDS_ENV) $(GDS_RUN) flow/stream_gds.py > $(BUILD)/gds.log 2>&1,gds) || (tail -20 $(BUILD)/gds.log; exit 1)
+	@tail -3 $(BUILD)/gds.log
+
+# Hand-off views: GDS, LEF abstract, Liberty at each corner, netlist, SPEF and SDC
+VIEWS_DIR := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+views: $(VIEWS_DIR)/$(DESIGN).lef
+$(VIEWS_DIR)/$(DESIGN).lef: $(BUILD)/15_final.odb $(FINAL_DIR)/$(DESIGN).gds flow/views.tcl $(FLOW_COMMON)
+	@echo "== views"
+	@mkdir -p $(VIEWS_DIR)
+	@for corner in $(VIEW_CORNERS); do \
+	  CORNER=$$corner $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).v $(VIEWS_DIR)/
+	@ls $(VIEWS_DIR)
+
+# Clock figures and routed timing of a stage (STAGE, PARASITICS)
+clock-report: $(BUILD)/11_cts.odb
+	$(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/clock_report.log | grep -E '^(insertion|port skew|sram|clock pin|hold)'
+
+timing-routed: $(BUILD)/15_final.odb
+	@for mode in func shift; do for corner in SS FF; do \
+	  MODE=$$mode CORNER=$$corner $(PNR_RUN) scripts/timing_summary.tcl 2>&1 | grep '^timing'; \
+	done; done
+
+# Sign-off of the routed design
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+signoff: $(FINAL_DIR)/$(DESIGN).gds
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
 
 # Checks of the placed design
 CHECK_LINES := ^(PASS|FAIL|check|Error)
@@ -116,10 +164,14 @@ timing: $(BUILD)/10_detail.odb
 	CORNER=FF STAGE=10_detail $(PNR_RUN) flow/report.tcl > $(BUILD)/timing_FF.log 2>&1
 	@grep -h -A3 '^== summary' $(BUILD)/timing_SS.log $(BUILD)/timing_FF.log
 
-# Picture of the placed design
+# Pictures of the placed and the routed design
 image: $(BUILD)/$(DESIGN).placed.png
 $(BUILD)/$(DESIGN).placed.png: $(BUILD)/10_detail.odb scripts/layout_image.tcl
 	IMAGE_DEF=$(BUILD)/10_detail.def IMAGE_PNG=$(abspath $@) $(IMAGE_RUN) scripts/layout_image.tcl
+
+image-routed: $(FINAL_DIR)/$(DESIGN).png
+$(FINAL_DIR)/$(DESIGN).png: $(BUILD)/15_final.odb scripts/layout_image.tcl
+	IMAGE_DEF=$(FINAL_DIR)/$(DESIGN).def IMAGE_PNG=$(abspath $@) $(IMAGE_RUN) scripts/layout_image.tcl
 
 clean:
 	rm -rf $(BUILD)

@@ -22,6 +22,11 @@ if {![info exists ::test_inputs_free] || !$::test_inputs_free} {
     # test_mode is a static strap that only selects the reset bypass, and the sign-off
     # modes hold it constant, so its paths need no timing in the layout flow.
     set_false_path -from [get_ports test_mode]
+    # scan_en changes only between shift and capture, at the 10 ns test clock, and both
+    # sign-off modes hold it. Bound it to that period in the layout flow, because the
+    # core-period crossing bound would also count the tree's latency at its reference
+    # register against its path into the register domain.
+    set_max_delay 10000 -from [get_ports scan_en]
 }
 
 # Loads

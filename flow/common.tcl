@@ -3,14 +3,25 @@
 source flow/settings.tcl
 set_thread_count $threads
 
-proc read_libraries {} {
+# The stages from the clock tree on load the slow and the fast corner together,
+# so that hold is repaired at both
+proc read_libraries {{corners SS}} {
     global tech_lef cell_lefs macro_lefs libs macro_libs
     read_lef $tech_lef
     foreach lef [concat $cell_lefs $macro_lefs] {
         read_lef $lef
     }
-    foreach lib [concat $libs(SS) $macro_libs] {
-        read_liberty $lib
+    if {[llength $corners] == 1} {
+        foreach lib [concat $libs($corners) $macro_libs] {
+            read_liberty $lib
+        }
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [concat $libs($corner) $macro_libs] {
+            read_liberty -corner $corner $lib
+        }
     }
 }
 
@@ -29,9 +40,9 @@ proc set_layers {} {
     set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 }
 
-proc open_stage {name} {
+proc open_stage {name {corners SS}} {
     global build_dir
-    read_libraries
+    read_libraries $corners
     read_db $build_dir/$name.odb
     read_constraints
     set_layers
@@ -126,5 +137,15 @@ proc clock_port {inst} {
         } else {
             error "clock of [$inst getName] comes from [$driver getName]"
         }
+    }
+}
+
+# Worst and total slack at each loaded corner
+proc report_corner_slack {label} {
+    global corners
+    foreach corner $corners {
+        puts [format "%s %s setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" $label $corner \
+            [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+            [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
     }
 }

@@ -60,7 +60,7 @@ set lanes_west [expr {$x + [width_of [lindex $sample 2]]}]
 
 # Extrinsic RAMs at the east, pins facing the drain channel between the two columns
 set x [expr {$core_ux - [width_of [lindex $extrinsic 2]]}]
-stack [lrange $extrinsic 2 3] $x R0
+stack [lrange $extrinsic 2 3] [expr {$x - $extrinsic_edge_inset}] R0
 set x [expr {$x - $extrinsic_channel - [width_of [lindex $extrinsic 0]]}]
 stack [lrange $extrinsic 0 1] $x MY
 

@@ -29,7 +29,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $top_cut_pitch $top_
 # narrower than the cut rows' halo, so that the rails beside a macro reach a strap.
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
     -halo [list $macro_grid_halo $macro_grid_halo $macro_grid_halo $macro_grid_halo]
-add_pdn_stripe -grid macros -layer M5 -pitch $strap_pitch {*}$m5_strap
+add_pdn_stripe -grid macros -layer M5 -pitch $macro_strap_pitch {*}$macro_m5_strap
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 

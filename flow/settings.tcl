@@ -33,10 +33,16 @@ foreach corner {SS FF TT} {
     }
 }
 
+# Cell layouts and the layer map for the GDS
+set cell_gds [lmap vt {L R SL} {string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds}]
+set gds_tech $platform_dir/KLayout/asap7.lyt
+
 # Macros
 set macro_masters {fakeram_256x64 fakeregfile_128x64 fakeram7_64x256}
 set macro_lefs [lmap master $macro_masters {string cat $platform_dir/lef/$master.lef}]
 set macro_libs [lmap master $macro_masters {string cat $lib_dir/$master.lib}]
+# The fake memories ship no layout and stand in the GDS as empty black boxes.
+set gds_allow_empty {^fake}
 
 # Cells kept out of synthesis and repair
 # DFFHQx4 has no scan twin, so synthesis maps to DFFHQN alone, which is swapped for SDFH.
@@ -71,6 +77,10 @@ set sample_channel 20.0
 set extrinsic_channel 20.0
 set stack_gap 1.08
 set back_gap 1.08
+# The east extrinsic column stands one site in from the core edge. At the edge, an
+# M5 track runs through the middle of every pin, and the router stacks vias on it
+# that break the spacing rules; one site further west the tracks clear the pins.
+set extrinsic_edge_inset 0.054
 
 # Pins
 set pin_hor_layer M4
@@ -91,10 +101,17 @@ set rail_pitch 0.54
 set strap_pitch 5.4
 set m5_strap {-width 0.12 -spacing 0.072 -offset 0.3}
 set m6_strap {-width 0.288 -spacing 0.096 -offset 0.513}
-set mesh_pitch 21.6
+# At a mesh pitch of 21.6 um the regfiles at the east edge drew their current over
+# 15 um of M6 from the nearest M7 strap, and their supply dropped 6 percent.
+set mesh_pitch 10.8
 set m7_strap {-width 0.544 -spacing 2.528 -offset 2.528}
 set mesh_strap {-width 1.6 -spacing 2.0 -offset 2.0}
 set macro_grid_halo 1.0
+# Straps over a macro stand 1.3 um inside both of its long edges, so that none
+# crowds the pins along its pin edge in either orientation. They run at half the
+# core's pitch, because the narrow regfiles draw their current through them.
+set macro_m5_strap {-width 0.12 -spacing 0.072 -offset 1.32}
+set macro_strap_pitch 2.7
 # The deck wants 45 nm between V6 and V7 cuts, where pdngen leaves 34.
 set upper_cut_pitch 0.078
 set top_cut_pitch 0.114
@@ -115,3 +132,27 @@ set setup_margin 0
 # Build folder and stage databases
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/flow"}]
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/synth/$design.synth.v"}]
+
+# Clock tree
+# The SRAM clock pins leave the clock net for the tree builder and are hung on the
+# register tree afterwards, each on a buffer of its own beside a leaf of the tree.
+set macro_clock_pins {clk wclk rclk}
+set cts_max_skew 20
+set macro_clock_window 10
+set macro_clock_buffer BUFx12f_ASAP7_75t_R
+set macro_clock_buffer_sizes {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+
+# Repair after the tree: hold at both corners with a margin for extraction
+set corners {SS FF}
+set cts_setup_margin 10
+set hold_margin 5
+
+# Global routing
+set route_setup_margin 5
+set route_hold_margin 5
+
+# Detailed routing and fill
+set fill_cells {}
+foreach vt {R L SL} {
+    lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}

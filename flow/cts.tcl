@@ -1,0 +1,214 @@
+# Clock tree synthesis
+
+source flow/common.tcl
+open_stage 10_detail $corners
+set block [ord::get_db_block]
+
+# Take the SRAM clock pins off the clock net
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in $macro_clock_pins} {
+            dict lappend macro_clocks $inst $iterm
+            $iterm disconnect
+        }
+    }
+}
+puts "SRAM clock pins taken off the tree: [llength [concat {*}[dict values $macro_clocks]]]"
+
+# Build the trees of clk and reg_clk
+clock_tree_synthesis -max_skew $cts_max_skew
+report_cts
+estimate_parasitics -placement
+
+# Mean arrival at the fast corner, early and late
+proc fast_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene FF -digits 3 $pin]
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+proc clock_pin_of {inst} {
+    get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# A buffer is ungated when only buffers lie between it and the clock port
+proc ungated {inst} {
+    set net [pin_net $inst A]
+    while {[llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![is_repeater $driver]} {
+            return 0
+        }
+        set net [pin_net $driver A]
+    }
+    expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}
+}
+
+# Leaf buffers of the core tree without a clock gate above them, with the mean
+# arrival of their flip-flops
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![is_repeater $inst]} continue
+    set out [pin_net $inst Y]
+    if {$out eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$out getITerms] {
+        if {[$iterm isInputSignal] && [is_flop [$iterm getInst]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend sinks [$iterm getInst]
+        }
+    }
+    if {[llength $sinks] == 0 || ![ungated $inst]} continue
+    set arrival [mean [lmap sink $sinks {fast_arrival [clock_pin_of $sink]}]]
+    lappend leaves [list $inst $arrival]
+}
+puts "ungated leaf buffers of clk: [llength $leaves]"
+
+# Nearest leaf buffer to a point whose flip-flops arrive within the window around a time
+proc nearest_leaf {x y time} {
+    global leaves macro_clock_window
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+        lassign $leaf inst arrival
+        if {abs($arrival - $time) > $macro_clock_window} continue
+        lassign [$inst getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# Hang each SRAM on a buffer of its own at its clock pin, driven from the input of
+# a leaf buffer near it whose flip-flops arrive with those that the SRAM exchanges
+# data with
+set hung {}
+dict for {inst iterms} $macro_clocks {
+    set name [$inst getName]
+    set inputs {}
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] in $macro_clock_pins} continue
+        set pin "$name/[[$iterm getMTerm] getName]"
+        if {[$iterm isInputSignal]} {
+            lappend inputs $pin
+        } elseif {[$iterm isOutputSignal]} {
+            lappend outputs $pin
+        }
+    }
+    set flops {}
+    foreach pin [get_fanin -to [get_pins $inputs] -startpoints_only] {
+        if {[get_property $pin direction] eq "input"} {
+            lappend flops [get_full_name [get_property $pin instance]]
+        }
+    }
+    foreach pin [get_fanout -from [get_pins $outputs] -endpoints_only] {
+        lappend flops [get_full_name [get_property $pin instance]]
+    }
+    set flops [lmap flop [lsort -unique $flops] {
+        set flop_inst [$block findInst $flop]
+        expr {$flop_inst ne "NULL" && [is_flop $flop_inst] ? $flop_inst : [continue]}
+    }]
+    set target [mean [lmap flop $flops {fast_arrival [clock_pin_of $flop]}]]
+
+    set box [[lindex $iterms 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set leaf [nearest_leaf $pin_x $pin_y $target]
+    if {$leaf eq ""} {
+        error "no leaf of clk arrives within $macro_clock_window ps of the flip-flops of $name"
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] "${name}_clock_buffer"]
+    set net [odb::dbNet_create $block "${name}_clock"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [pin_net [lindex $leaf 0] A]
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    lappend hung [list $inst $buffer $target [llength $flops]]
+}
+detailed_placement
+
+# Size each SRAM buffer so that the SRAM arrives nearest its flip-flops
+proc sram_error {entry} {
+    global macro_clock_pins
+    lassign $entry inst buffer target
+    set name [$inst getName]
+    set times {}
+    foreach pin $macro_clock_pins {
+        foreach found [get_pins -quiet "$name/$pin"] {
+            lappend times [fast_arrival $found]
+        }
+    }
+    expr {[mean $times] - $target}
+}
+set best {}
+foreach size $macro_clock_buffer_sizes {
+    set master [[ord::get_db] findMaster $size]
+    foreach entry $hung {
+        [lindex $entry 1] swapMaster $master
+    }
+    estimate_parasitics -placement
+    foreach entry $hung {
+        set error [sram_error $entry]
+        set inst [lindex $entry 0]
+        if {![dict exists $best $inst] || abs($error) < abs([lindex [dict get $best $inst] 1])} {
+            dict set best $inst [list $master $error]
+        }
+    }
+}
+foreach entry $hung {
+    lassign $entry inst buffer target count
+    lassign [dict get $best $inst] master error
+    $buffer swapMaster $master
+    puts [format "%s: %d flip-flops at %.1f ps, SRAM %+.1f ps on %s" [$inst getName] $count $target $error [$master getName]]
+}
+detailed_placement
+puts "SRAMs hung on the register tree: [llength $hung]"
+global_connect
+
+# Read the constraints again with the tree built, so that port budgets count
+# from the mean clock arrival
+set ::clock_tree_built 1
+read_sdc $sdc_func
+estimate_parasitics -placement
+report_clock_latency
+report_corner_slack "after the tree"
+
+# Repair limits, setup and hold at both corners
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin
+set before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin
+puts "hold buffers: [expr {[llength [$block getInsts]] - $before}]"
+
+# Legalize
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Report
+estimate_parasitics -placement
+report_design_area
+report_corner_slack "after repair"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+save_stage 11_cts
