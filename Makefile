@@ -122,7 +122,7 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(BUILD)/15_final.odb $(FINAL_DIR)/$(DESIGN).gds flo
 	@ls $(VIEWS_DIR)
 
 # Clock figures and routed timing of a stage (STAGE, PARASITICS)
-clock-report: $(BUILD)/11_cts.odb
+clock-report: $(BUILD)/15_final.odb
 	$(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/clock_report.log | grep -E '^(insertion|port skew|sram|clock pin|hold)'
 
 timing-routed: $(BUILD)/15_final.odb
@@ -132,8 +132,16 @@ timing-routed: $(BUILD)/15_final.odb
 
 # Sign-off of the routed design
 SIGNOFF_OUT := build/signoff/$(DESIGN)
-signoff: $(FINAL_DIR)/$(DESIGN).gds
+signoff: $(FINAL_DIR)/$(DESIGN).gds views
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory signoff-scripts
+
+# The project's own checks of the routed design, beside sign-off
+signoff-scripts: $(BUILD)/15_final.odb
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v
+	$(MAKE) --no-print-directory xcheck xcheck-netlist
+	$(MAKE) --no-print-directory vt-mix leakage CHECK_DB=$(BUILD)/15_final.odb
+	STAGE=15_final PARASITICS=spef $(MAKE) --no-print-directory clock-report
 
 # Checks of the placed design
 CHECK_LINES := ^(PASS|FAIL|check|Error)
@@ -200,10 +208,11 @@ CHECKS := build/checks
 CHECK_DB ?= $(BUILD)/10_detail.odb
 REPORT_LINES := ^(flavour|group|SLVT|LVT|RVT|SRAM|other|macro|total|PASS|FAIL|Error)
 
-.PHONY: scan-shift xcheck xcheck-netlist vt-mix leakage
+.PHONY: scan-shift xcheck xcheck-netlist vt-mix leakage signoff-scripts
 
-scan-shift: $(BUILD)/$(DESIGN).8_chains.v
-	$(PYTHON) scripts/scan_shift.py --netlist $< --work $(CHECKS)/scan
+SCAN_NETLIST ?= $(BUILD)/$(DESIGN).8_chains.v
+scan-shift: $(SCAN_NETLIST)
+	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --work $(CHECKS)/scan
 
 xcheck:
 	$(PYTHON) scripts/xcheck.py --work $(CHECKS)/xcheck

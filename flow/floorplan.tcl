@@ -29,21 +29,23 @@ foreach inst [$block getInsts] {
 }
 puts [format "standard cells %.1f um2 with %d scan flip-flops, macros %.1f um2" $std_area $flops $macro_area]
 
-# Size the die at the aspect ratio, so that the core holds the cells at the starting utilization
+# Size the die that the starting-utilization rule gives for this netlist
 set core_target [expr {($std_area + $macro_area) / $utilization}]
 set m $core_margin
 set r $aspect_ratio
-set die_height [expr {(2.0 * $m * ($r + 1) + sqrt(pow(2.0 * $m * ($r + 1), 2) - 4 * $r * (4 * $m * $m - $core_target))) / (2 * $r)}]
+set rule_height [expr {(2.0 * $m * ($r + 1) + sqrt(pow(2.0 * $m * ($r + 1), 2) - 4 * $r * (4 * $m * $m - $core_target))) / (2 * $r)}]
 set row_height 0.27
 set site_width 0.054
-set rows [expr {round(($die_height - 2 * $m) / $row_height)}]
-set sites [expr {round(($r * $die_height - 2 * $m) / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
+puts [format "the 56%% rule gives %d rows of %d sites" \
+    [expr {round(($rule_height - 2 * $m) / $row_height)}] [expr {round(($r * $rule_height - 2 * $m) / $site_width)}]]
+
+# Use the frozen outline
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $m}]
 set die_height [expr {$core_height + 2 * $m}]
 puts [format "die %.3f x %.3f um (ratio %.3f), core %.3f x %.3f um, %d rows of %d sites" \
-    $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height $rows $sites]
+    $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height $core_rows $core_sites]
 puts [format "utilization %.2f%% of the core" [expr {100.0 * ($std_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \

@@ -64,6 +64,10 @@ set sdc_include_dir /opt/signoff
 set utilization 0.56
 set aspect_ratio 1.4
 set core_margin 2.16
+
+# Frozen outline: 462 rows of 3,267 sites, from the 56% rule on the netlist at RTL freeze
+set core_rows 462
+set core_sites 3267
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # Macro placement
