@@ -8,17 +8,19 @@ for every one, and each row names the test or run that covers it. A second
 reading of the plan added the cases C1 to C3.
 
 Bench runs are named as the testbench's plusargs (``+test=NAME``), and
-results are those of the run recorded in ``runs/``.
+results are those of the runs recorded in ``runs/index.rst`` (run 4 is the
+whole sign-off that passed).
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 30 27
+   :widths: 5 26 7 24 20 18
 
    * - Item
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result
    * - R1
      - Backward and acquisition compares assumed that the prior cancels. With
        equal backward metrics, BM 30 for b = 0, BM 15 for b = 1 and La = +20,
@@ -29,6 +31,7 @@ results are those of the run recorded in ``runs/``.
        bound on candidate differences is 221, so 9-bit modulo stays exact.
      - Bench run ``extreme`` (priors at +31 and -32, taps at 127 and -128)
        against the model, and the model's own assertion on every compare.
+     - Passes in run 4. The model's largest candidate difference over all cases is 221.
    * - R2
      - The single-port window store has one legal backward lag. A backward
        two cycles late asks RAM 0 for a write and a read at different
@@ -38,6 +41,7 @@ results are those of the run recorded in ``runs/``.
        both passes, and the acquisition's final metrics pass through a
        handoff register.
      - The SRAM wrapper assertions, active in every bench run.
+     - No assertion fired in any run of run 4.
    * - R3
      - With three lanes, tracks 3 and 7 and 128 columns were never detected,
        and column 3 went to the wrong RAM.
@@ -45,6 +49,7 @@ results are those of the run recorded in ``runs/``.
      - Track ``LANES*g + l``, column ``LANES*j + l`` and extrinsic RAM
        ``c mod 4`` through a lane-to-RAM select.
      - The three-lane run (``tests/lanes3``) against the model in CI.
+     - Passes, 9,610 cycles a segment with three lanes.
    * - R4
      - A reset could let a port complete a transfer while the logic behind it
        was already in reset, and a gated register file missed its reset.
@@ -54,6 +59,7 @@ results are those of the run recorded in ``runs/``.
        clock-gate enable.
      - Bench runs ``core_reset_segment``, ``core_reset_drain`` and
        ``reg_reset``.
+     - Pass in run 4, with ``test_mode`` as well.
    * - R5
      - A registered ``llr_ready`` sends a beat twice, and a registered
        ``reg_req`` after a one-cycle acknowledge replays a request.
@@ -62,6 +68,7 @@ results are those of the run recorded in ``runs/``.
        the register port is a four-phase handshake.
      - Bench runs ``stalls`` and ``reg_access``, and the workload's
        ``segment_cycles`` figure.
+     - Pass in run 4, 7,045 cycles a segment.
    * - R6
      - A core reset in mid-segment leaves the packer misframed, and one in
        mid-drain leaves a frame without ``llr_last``.
@@ -69,6 +76,7 @@ results are those of the run recorded in ``runs/``.
      - ``smp_first`` and ``llr_first`` mark column 0, and after a core reset
        the packer drops beats until ``smp_first``.
      - Bench runs ``core_reset_segment`` and ``core_reset_drain``.
+     - Pass in run 4.
    * - R7
      - SRAM clock arrival was not budgeted, so hold repair could need about
        16,000 buffers.
@@ -76,6 +84,7 @@ results are those of the run recorded in ``runs/``.
      - SRAM clock pins hang on the register tree after clock tree synthesis,
        within 20 ps of their flip-flops at the fast corner.
      - The clock-tree stage report and hold-buffer count in ``runs/``.
+     - Every SRAM within 18.9 ps of its flip-flops at FF, 4,456 hold buffers in all (run 4).
    * - R8
      - Fifteen core chains of at most 300 cannot hold about 4,700 core
        flip-flops.
@@ -83,18 +92,21 @@ results are those of the run recorded in ``runs/``.
      - The chain count is set at the first synthesis so that no chain exceeds
        300.
      - The floorplan and scan check in CI, and the scan shift simulation.
+     - 32 chains, the longest 261; the shift simulation passes on the routed netlist.
    * - R9
      - Inferred clock gates had no test enable, so a chain through them stops
        in shift mode.
      - medium
      - Every clock gate's test enable is ``scan_en``.
      - The floorplan and scan check in CI, and the scan shift simulation.
+     - 258 clock gates have ``scan_en`` on their test pin; the shift simulation passes.
    * - R10
      - The three taps take three writes, and a segment starting between them
        runs on a mix of old and new taps.
      - medium
      - Staging registers and an apply bit that copies them all at once.
      - Bench run ``staging``.
+     - Passes in run 4.
    * - R11
      - One column register per lane is overwritten before use in the column
        pass.
@@ -103,6 +115,7 @@ results are those of the run recorded in ``runs/``.
        selection travel with its pipeline.
      - Bench runs ``workload`` and ``iters`` against the model, and the SRAM
        wrapper assertions.
+     - Pass in run 4.
    * - C1
      - The asynchronously asserted reset reached ``smp_ready``,
        ``llr_valid`` and ``reg_ack`` through their AND gates and could change
@@ -114,6 +127,7 @@ results are those of the run recorded in ``runs/``.
      - Bench runs ``core_reset_segment``, ``core_reset_drain`` and
        ``reg_reset`` (outputs low within two edges), and the timed paths from
        the reset flip-flops to the ports in sign-off timing.
+     - Pass in run 4, and sign-off times the paths from the reset flip-flops to the ports.
    * - C2
      - A segment already received into the other sample pair was detected
        with taps applied afterwards for a later segment, because the settings
@@ -124,6 +138,7 @@ results are those of the run recorded in ``runs/``.
        has taken the settings.
      - Bench run ``staging`` and the ordering table of the interface
        document.
+     - Passes in run 4.
    * - C3
      - The lane-count rule (nearest to 48,000 cells) could choose three lanes,
        which need about 9,630 cycles a segment against the limit of 7,800.
@@ -132,3 +147,4 @@ results are those of the run recorded in ``runs/``.
        ``LANES`` is 4 for the implemented block.
      - The workload's ``segment_cycles`` figure in sign-off, and the
        first-synthesis run record of both cell counts.
+     - 7,045 cycles; run 1 records both cell counts.

@@ -403,9 +403,29 @@ Floorplan
 Utilization is the standard-cell area (after scan replacement) plus the
 macro area, over the core area, at the floorplan. The macros take
 7,045 um2 (four 702, four 281, two 1,556). The die is a rectangle with a
-width-to-height ratio of 1.4 at a starting utilization of 56 percent. The
-first synthesis gives the standard-cell area and therefore the outline, which
-is fixed at RTL freeze and written into ``flow/floorplan.tcl``.
+width-to-height ratio of 1.4 at a starting utilization of 56 percent.
+
+The netlist at RTL freeze holds 5,288 um2 of standard cells after scan
+replacement, so the core needs ``(5,288 + 7,045) / 0.56 = 22,023`` um2. On
+the row grid (0.27 um rows, 0.054 um sites) that is 462 rows of 3,267 sites,
+a core of 176.418 x 124.740 um (22,006 um2, 56.0 percent) inside a margin of
+2.16 um. The outline is fixed at that size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Die
+     - 180.738
+     - 129.060
+     - 23,326
+   * - Core
+     - 176.418
+     - 124.740
+     - 22,006
 
 Data flows west to east. The sample RAMs sit at the west in two columns whose
 pin edges face a shared channel that holds the packer and the bank-side

@@ -3,8 +3,11 @@ Runs
 
 Each row is one run of the flow that decided something. Timing is at SS
 (setup) and at SS and FF (hold), with 5% OCV and 28 ps of setup uncertainty.
-Before the clock tree, clocks are ideal. Slack is in ps and area in um2 of
-standard cells (scan flip-flops included, macros not).
+Before the clock tree, clocks are ideal, and from run 3 on the figures are
+sign-off's, with extracted parasitics. Slack is in ps, area in um2 of
+standard cells (scan flip-flops included, macros not), and DRC counts the
+router's violations. ``runs/signoff.csv`` holds the figures of the last
+recorded sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -39,3 +42,23 @@ standard cells (scan flip-flops included, macros not).
      -
      - 5,288 at the floorplan
      - ``runs/02_placement.rst``
+   * - 3
+     - before ``d29acad`` (power grid and crossings not yet fixed)
+     - routed, whole sign-off
+     - +53.0
+     - 0
+     - 6.5 (worst corner)
+     - 0
+     - 0
+     - 5,859.8
+     - ``runs/03_routed_signoff.rst``
+   * - 4
+     - ``d29acad``
+     - routed, whole sign-off (SIGNOFF PASS)
+     - +40.5
+     - 0
+     - +21.8 / +6.2
+     - 0
+     - 0
+     - 5,879.4
+     - ``runs/03_routed_signoff.rst``
