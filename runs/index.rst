@@ -62,3 +62,6 @@ recorded sign-off run.
      - 0
      - 5,879.4
      - ``runs/03_routed_signoff.rst``
+
+``runs/04_checks_seen_to_fail.rst`` records how each of the project's own
+checks was seen to fail on a damaged input.

@@ -1,0 +1,66 @@
+Project checks on bad inputs
+============================
+
+Each check that the project writes was run once on a deliberately damaged
+input, in a scratch copy under ``build/``, and seen to fail. The damaged
+copies were not kept. The table gives the damage and what the check printed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Damage
+     - Outcome
+   * - ``model/test_model.py``
+     - Extrinsic rounding without the +3 for negative values
+     - 5 tests failed (rounding, prior removal, saturation, two case
+       reproductions)
+   * - ``model/test_model.py``
+     - One line of ``base.llr.hex`` changed
+     - Case reproduction failed, and the model's ``--expect`` failed
+   * - Lane unit test
+     - Rounding without the +3 in ``det_llr``
+     - 4166 passed, 266 failed
+   * - Lane unit test
+     - Vectors built for the wrong latency
+     - Timing and window-store checks failed
+   * - Testbench
+     - One bit flipped in a copy of ``base.llr.hex``
+     - ``mismatch base 1 column 187 track 3: got -32 expected -28``
+   * - Testbench
+     - ``h1`` written one bit off
+     - 223 columns differ in ``iters`` segment 0
+   * - Testbench
+     - The mutants ``~rst_n`` stuck at 0 in ``u_reg_reset`` and
+       ``drain_active`` stuck at 0 in the busy bit
+     - ``test_mode`` run failed on both in Verilator and the simulator
+   * - Three-lane run
+     - The same flipped expected bit
+     - ``0 passed, 2 failed``
+   * - Floorplan check
+     - ``smp_valid`` moved to the east edge in a DEF copy
+     - ``FAIL pin_sides smp_valid on the east edge (planned west)``
+   * - Flow check
+     - A constraint on a misspelled port, and ``llr_ready``'s input delay
+       removed
+     - ``FAIL constraints ... port 'smp_dta*' not found``, and
+       ``FAIL constrained ... llr_ready``
+   * - Scan shift simulation
+     - SI pins of two flip-flops in chains 3 and 5 swapped
+     - Chain 3 starts at ``scan_in[5]``, chain 5 is 311 long, both fail
+   * - Scan shift simulation
+     - One SI tied low, and one clock gate's SE tied low
+     - 200 scan flip-flops on no chain, and 231 of 408 bits wrong in chain 0
+   * - Four-state reset check
+     - Bench copy without reset
+     - Every core output unknown, the read never acknowledged
+   * - Vt-mix check
+     - Netlist copy with every RVT cell renamed SLVT
+     - ``FAIL`` at 92.7% SLVT
+   * - Leakage report
+     - Platform copy whose ``fakeram7_64x256`` Liberty has no cell
+     - ``no Liberty cell for fakeram7_64x256``
+
+The four-state check also failed once on the real synthesized netlist, when
+the core reset was released before the register domain's. That led to the
+power-up rule in ``doc/interface.rst``, and the check now follows it.
