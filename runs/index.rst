@@ -62,6 +62,16 @@ recorded sign-off run.
      - 0
      - 5,879.4
      - ``runs/03_routed_signoff.rst``
+   * - 5
+     - ``11de05a``
+     - ``make signoff`` from a clean clone (SIGNOFF PASS, record check passed)
+     - +40.5
+     - 0
+     - +21.8 / +6.2
+     - 0
+     - 0
+     - 5,879.4
+     - ``runs/03_routed_signoff.rst``
 
 ``runs/04_checks_seen_to_fail.rst`` records how each of the project's own
 checks was seen to fail on a damaged input.
