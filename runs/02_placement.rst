@@ -45,3 +45,5 @@ register tree and repairs hold at both corners.
 
 No RTL change was needed for placed timing, which is inside the target of
 -47 ps (5% of the period) with 29 ps to spare.
+
+The picture of this placed design is ``doc/images/galingale_det_placed.png``.
