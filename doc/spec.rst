@@ -264,8 +264,8 @@ Throughput
 With four lanes and three iterations a segment takes about
 ``3 * (1,088 + 1,040 + 40) + 512 + 50 = 7,066`` cycles of ``clk`` from the
 start of detection to its last LLR beat, against the required 7,800. The RTL
-takes 7,045 cycles in the testbench's workload run. At
-1.0625 GHz that is 4,096 bits in 6.65 us, about 616 Mb/s. The next segment's
+takes 7,045 cycles in the testbench's workload run, which at 1.0625 GHz is
+4,096 bits in 6.63 us, about 618 Mb/s. The next segment's
 samples are loaded into the other pair while this one is detected, so the
 figure is also the steady-state time between segments.
 
