@@ -18,29 +18,9 @@ foreach lib [concat $libs(TT) $macro_libs] {
 }
 puts "Liberty files read at TT: [llength [concat $libs(TT) $macro_libs]]"
 
-# Read the design: a database, a DEF or a netlist
-if {![file exists $input]} {
-    finish FAIL "no design at $input"
-}
-puts "reading $input"
-if {[file extension $input] eq ".odb"} {
-    read_db $input
-} else {
-    read_lef $tech_lef
-    foreach lef [concat $cell_lefs $macro_lefs] {
-        read_lef $lef
-    }
-    if {[file extension $input] eq ".def"} {
-        read_def $input
-    } else {
-        read_verilog $input
-        link_design $design
-    }
-}
-set block [ord::get_db_block]
-if {$block eq "NULL"} {
-    finish FAIL "no block in $input"
-}
+# Read the design
+source scripts/read_design.tcl
+set block [read_design $input]
 
 # Classify the masters. Taps, fillers and decaps have no Liberty view and are
 # left out.

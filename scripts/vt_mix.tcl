@@ -12,31 +12,9 @@ proc finish {verdict text} {
     exit [expr {$verdict eq "PASS" ? 0 : 1}]
 }
 
-# Read the design: a database, a DEF or a netlist
-if {![file exists $input]} {
-    finish FAIL "no design at $input"
-}
-puts "reading $input"
-if {[file extension $input] eq ".odb"} {
-    read_db $input
-} else {
-    read_lef $tech_lef
-    foreach lef [concat $cell_lefs $macro_lefs] {
-        read_lef $lef
-    }
-    if {[file extension $input] eq ".def"} {
-        read_def $input
-    } else {
-        # A netlist links without Liberty here, which the router reports for every master
-        suppress_message ORD 2011
-        read_verilog $input
-        link_design $design
-    }
-}
-set block [ord::get_db_block]
-if {$block eq "NULL"} {
-    finish FAIL "no block in $input"
-}
+# Read the design
+source scripts/read_design.tcl
+set block [read_design $input]
 
 # Sort the instances by flavour. Taps, fillers and decaps have no logic function
 # and are left out. Tie cells count as logic.
