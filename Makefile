@@ -23,14 +23,14 @@ SHELL := /bin/bash
 .SECONDEXPANSION:
 
 .PHONY: all synth synth-lanes3 floorplan place repair dplace flow-ci check-flow check-floorplan \
-        netlist equiv early timing image image-routed cts groute droute fill final gds route views signoff \
+        netlist equiv early timing image image-routed cts groute droute vt fill final gds route views signoff \
         clock-report timing-routed clean FORCE
 
 all: dplace
 
 # Stages and their scripts, in flow order
 STAGES := 1_floorplan 2_macros 3_pins 4_scan 5_taps 6_grid 7_place 8_chains 9_repair 10_detail \
-          11_cts 12_groute 13_droute 14_fill 15_final
+          11_cts 12_groute 13_droute 13_vt 14_fill 15_final
 script_1_floorplan := flow/floorplan.tcl
 script_2_macros := flow/macros.tcl
 script_3_pins := flow/pins.tcl
@@ -44,6 +44,7 @@ script_10_detail := flow/detail_place.tcl
 script_11_cts := flow/cts.tcl
 script_12_groute := flow/global_route.tcl
 script_13_droute := flow/detail_route.tcl
+script_13_vt := flow/vt_recovery.tcl
 script_14_fill := flow/fill.tcl
 script_15_final := flow/final.tcl
 
@@ -96,6 +97,7 @@ dplace: $(BUILD)/10_detail.odb
 cts: $(BUILD)/11_cts.odb
 groute: $(BUILD)/12_groute.odb
 droute: $(BUILD)/13_droute.odb
+vt: $(BUILD)/13_vt.odb
 fill: $(BUILD)/14_fill.odb
 final: $(BUILD)/15_final.odb
 route: gds

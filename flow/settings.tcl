@@ -155,6 +155,12 @@ set hold_margin 5
 set route_setup_margin 5
 set route_hold_margin 5
 
+# Threshold voltage recovery on the routed design
+# The setup margin is read on the router's own extraction, which reads setup about
+# 5 ps below sign-off.
+set vt_setup_margin 25
+set vt_batch_size 128
+
 # Detailed routing and fill
 set fill_cells {}
 foreach vt {R L SL} {

@@ -72,6 +72,16 @@ recorded sign-off run.
      - 0
      - 5,879.4
      - ``runs/03_routed_signoff.rst``
+   * - 6
+     - working tree
+     - routed with Vt recovery, whole sign-off (SIGNOFF PASS)
+     - +30.2
+     - 0
+     - +22.9 / +6.2
+     - 0
+     - 0
+     - 5,879.4
+     - ``runs/05_vt_recovery.rst``
 
 ``runs/04_checks_seen_to_fail.rst`` records how each of the project's own
 checks was seen to fail on a damaged input.
