@@ -36,6 +36,7 @@ CASES = {
         ((4,) + SETTING_D[1:], "noiseless"),
         ((2, (127, -128, 127), (-128, 127, -128)), "uniform"),
         ((3, (0, 0, 0), (0, 0, 0)), "zero"),
+        ((1, (32, 0, -32), (48, 16, 8)), "gapped"),
     ],
     "staging": [
         (SETTING_D, "channel"),
@@ -101,7 +102,11 @@ segment's own settings, with cross-track interference of ``g1/2`` and ``g2/2``
 from tracks ``t-1`` and ``t-2`` and Gaussian noise of standard deviation 16. Cells
 outside the segment are taken as bit 0. Noiseless samples are random bits
 through ``h`` alone. Uniform samples are drawn evenly from -128 to 127. With
-zero samples and zero taps every compare ties.
+zero samples and zero taps every compare ties. Gapped samples are channel
+samples in columns ``64*w`` to ``64*w+31`` for ``w`` = 0, 2, 4 and 6, and zero
+in every other column. With the 1 - D^2 target of that segment, paths do not
+merge along the zero stretches, so the output LLRs depend on each acquisition
+starting from zero metrics.
 """
 
 
@@ -139,6 +144,18 @@ def channel_samples(random, down_track, cross_track, deviation, cross_talk=True)
     return bits, samples
 
 
+# Channel samples with zero gaps
+# Samples are kept in the first half of every even window and zeroed
+# elsewhere. Along a zero stretch a target with h1 = 0 and h0 = -h2 has
+# paths that never merge, so the acquisition's start metrics reach the LLRs.
+def gapped_samples(random, down_track, cross_track):
+    _, samples = channel_samples(random, down_track, cross_track, NOISE_DEVIATION)
+    kept = np.zeros(model.COLUMNS, bool)
+    for window in range(0, model.WINDOWS, 2):
+        kept[model.WINDOW * window:model.WINDOW * window + model.WINDOW // 2] = True
+    return np.where(kept, samples, 0)
+
+
 def segment_samples(random, kind, down_track, cross_track):
     shape = (model.TRACKS, model.COLUMNS)
     if kind == "channel":
@@ -149,6 +166,8 @@ def segment_samples(random, kind, down_track, cross_track):
         return None, random.randint(-128, 128, shape).astype(np.int64)
     if kind == "zero":
         return None, np.zeros(shape, np.int64)
+    if kind == "gapped":
+        return None, gapped_samples(random, down_track, cross_track)
     raise ValueError(f"unknown segment kind {kind}")
 
 
