@@ -1,130 +1,400 @@
 Galingale-DET integration notes
 ===============================
 
-You place Galingale-DET as a hard block of 180.738 x 129.060 um. The SoC
-carries four instances. Each is a flat ASAP7 layout with its own clock trees,
-power grid up to M9 and scan chains. This document gives what you need at the
-top level. The ports and their behaviour are in ``doc/interface.rst``.
+Galingale-DET is a hard block of 180.738 x 129.060 um in ASAP7, and the SoC
+carries four instances of it. Each instance is a flat layout with its own
+clock trees, scan chains and power grid up to M9. The ports and their
+behaviour are described in ``doc/interface.rst``, and this document gives what
+you need to place, power, clock and test the block at the top level.
+
+Every figure names the run or build it comes from. Runs are listed in
+``runs/index.rst``. "Views build" marks figures read from the final database
+built at commit ``a450e58`` by ``make views``, ``scripts/clock_report.tcl`` or
+the flow's own logs. That database is the layout of run 6, whose
+leakage-recovery figures its log repeats.
 
 Views
 -----
 
-``make views`` writes every view into ``build/flow/views/`` from the routed
-database.
+``make views`` builds every view from the final database into
+``build/flow/views/``. It empties the folder first, so each build is a clean
+one, and it fails when a view is missing or empty. The logs and intermediate
+files go to ``build/flow/views_work/``.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-     - Notes
-   * - Layout
-     - ``galingale_det.gds``
-     - The SRAMs are black boxes, to be merged with the memory compiler's
-       layouts
-   * - Abstract
-     - ``galingale_det.lef``
-     - Pins on their edges, obstructions on M1 to M9, supply pins on M9
-   * - Timing
-     - ``galingale_det_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - Each written with one corner loaded, from constraints without a
-       driving cell
-   * - Netlist
-     - ``galingale_det.v``
-     - The routed netlist, with scan
-   * - Parasitics
-     - ``galingale_det.SS.spef``, ``.TT.spef``, ``.FF.spef``
-     - ASAP7 has one set of extraction rules, so the three are equal
-   * - Constraints
-     - ``galingale_det.sdc``
-     - The functional constraints that the block was closed against
+   * - File
+     - Contents
+   * - ``galingale_det.odb``
+     - The routed database, a copy of ``15_final.odb``
+   * - ``galingale_det.gds``
+     - The layout. The ten SRAMs are black boxes without a layout, to be
+       merged with the memory layouts at the top
+   * - ``galingale_det.lef``
+     - The abstract (see `Pins`_ and `Keep-outs`_)
+   * - ``galingale_det_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing models in functional mode, each written in a session with only
+       its corner loaded, from the functional constraints without
+       ``set_driving_cell``
+   * - ``galingale_det.v``
+     - The netlist without physical-only cells
+   * - ``galingale_det.physical.v``
+     - The netlist of every instance, with the supply connections
+   * - ``galingale_det.SS.spef``, ``.TT.spef``, ``.FF.spef``
+     - Parasitics of the routed wires
+   * - ``galingale_det.func.sdc``, ``.shift.sdc``
+     - The constraints of each mode as the timer reads them with the clock
+       trees built, at SS and FF together
+   * - ``vt_mix.13_droute.rpt``, ``vt_mix.15_final.rpt``
+     - Cells by threshold-voltage flavour, before and after leakage recovery
+   * - ``leakage.13_droute.rpt``, ``leakage.15_final.rpt``
+     - Leakage by flavour at TT, before and after leakage recovery
+   * - ``galingale_det.manifest``
+     - Size and SHA-256 sum of every other file
 
-Note that the timing views leave out the exceptions that use ``-through`` or
-``-to`` (the bounds on the clock crossings and the reset inputs), so the
-models can be tighter than the block. Time those paths flat if your top
-needs them.
+Taps and fillers (and decap cells, where a layout has them) are physical-only
+and are left out of ``galingale_det.v``. Tie cells and any spare cells have
+a logic function and a Liberty view, so both netlists keep them.
 
-Pins and floorplan
-------------------
+ASAP7 has one set of extraction rules, and sign-off extracts its SS, TT and FF
+parasitics with it. The three SPEF files are therefore the same extraction,
+copied under each corner's name.
+
+The constraints name their reference registers by instance, so they apply to
+the block's own netlist and parasitics. Their driving cells name the SS
+library of ``BUFx4_ASAP7_75t_R``. Scan shift is timed by
+``galingale_det.shift.sdc`` alone, because the Liberty views are of the
+functional mode. No mode times capture on its own.
+
+Two clean builds from the same final database (views build) gave the same
+SHA-256 sum for every file. The writers put no date into any view, and the
+GDS is streamed without time stamps. Each written file carries the version of
+the tool that wrote it, so a new tool version changes the sums.
+
+Outline and placement
+---------------------
+
+The die is 180.738 x 129.060 um (23,326 um2), and the core inside it has a
+margin of 2.16 um on every side. Pins sit on the M4 and M5 tracks of the
+block, at a pitch of 0.048 um and an offset of 0.012 um. Neither side of the
+die is a whole number of pitches, so the rule for the origin depends on the
+orientation. The table assumes the top's M4 and M5 tracks have the same
+pitch and offset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation
+     - Origin x (um)
+     - Origin y (um)
+   * - R0
+     - a multiple of 0.048
+     - a multiple of 0.048
+   * - MY (west and east pins swap)
+     - 0.006 above a multiple of 0.048
+     - a multiple of 0.048
+   * - MX (north and south pins swap)
+     - a multiple of 0.048
+     - 0.036 above a multiple of 0.048
+
+The M9 supply straps repeat every 10.8 um. An origin that is also a multiple
+of 10.8 um in x keeps them on a 10.8 um grid of the top's.
+
+Pins
+----
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
+     - Layer
      - Pins
+     - Span along the edge (um)
    * - West
-     - ``smp_*``, which face the equalizer
+     - M4
+     - ``smp_valid``, ``smp_first``, ``smp_data[63:0]``, ``smp_ready``
+     - 81.1 to 93.8 from the south
    * - East
-     - ``llr_*``, which face the channel to the decoder
+     - M4
+     - ``llr_valid``, ``llr_first``, ``llr_last``, ``llr_data[47:0]``,
+       ``llr_ready``
+     - 41.0 to 50.7 from the south
    * - North
-     - ``reg_*``, ``reg_clk``, ``reg_rst_n``
+     - M5
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``,
+       ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - 81.5 to 89.1 from the west
    * - South
-     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[31:0]``,
-       ``scan_out[31:0]``
+     - M5
+     - ``scan_en``, ``rst_n``, ``clk``, ``test_mode``
+     - 81.5 to 82.0 from the west
+   * - South
+     - M5
+     - ``scan_in[31:0]``, ``scan_out[31:0]``
+     - 4.5 to 176.2 from the west, one pair under each chain's stripe
+   * - Over the block
+     - M9
+     - ``VDD``, ``VSS``
+     - See `Power`_
 
-Signal routing inside the block uses M2 to M7, and M8 and M9 carry only the
-block's power mesh. The abstract obstructs every metal layer over the block,
-so top-level signals route around it, and the top's grid joins the block's
-supply pins on M9.
+Signal pins are 0.024 um wide and reach 0.084 um into the block (0.096 um for
+the scan pins). Spans are from the abstract of the views build.
 
-Clocks and budgets
-------------------
+Keep-outs
+---------
 
-The block was closed with the port budgets of the specification, measured
-from the mean clock arrival at the block's registers:
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - In the abstract
+   * - M1 to M7
+     - Blocked over the whole block. Signal routing inside uses M2 to M7
+   * - M8
+     - Blocked over the block's 24 mesh straps, 1.6 um wide and horizontal
+   * - M9
+     - Only the supply pins
+
+M8 and M9 carry the block's power mesh and no signal. A top signal that
+crosses the block on M8 or M9 must keep clear of the straps and pins. The
+block needs no placement halo for itself, because its rows and rails stop
+2.16 um inside its edge. Leave room at the west and east pin spans for the
+sample and LLR buses. A gap between two instances or between an instance and
+another macro should either be too narrow for a row or at least 14 um wide,
+so that its rows get tap cells.
+
+Power
+-----
+
+The supplies are ``VDD`` and ``VSS``, as vertical straps on M9 that are 1.6
+um wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Straps
+     - Left edges, x (um)
+     - Extent, y (um)
+   * - ``VDD``
+     - 16
+     - 6.96 + 10.8 k, k = 0 to 15
+     - 2.151 to 127.360
+   * - ``VSS``
+     - 17
+     - 3.36 + 10.8 k, k = 0 to 16
+     - 2.151 to 126.909
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, each instance
+     - Value
+     - Source
+   * - Workload power at TT
+     - 86.32 mW
+     - Sign-off, run 6
+   * - Of which the SRAM models
+     - 66.5 mW
+     - Sign-off, run 4 (86.43 mW in all)
+   * - Leakage at TT
+     - 1,299.6 uW, of which 10.6 uW in standard cells
+     - ``leakage.15_final.rpt``, views build
+   * - Static drop on ``VDD`` at 0.7 V, fed at the M9 pins
+     - 1.69% (11.8 mV)
+     - Sign-off, run 4
+   * - Static drop on ``VSS`` at 0.7 V, fed at the M9 pins
+     - 1.00% (7.0 mV)
+     - Sign-off, run 4
+
+Four instances draw 345 mW of workload power. The drop is the block's own
+share, with every M9 pin shape held at the supply, and is held to 2% per
+rail (``signoff/galingale_det.limits.toml``). Your grid's drop to the pins
+comes on top of it. The SRAMs are fakeram models, so their power and the drop
+are estimates.
+
+Clocks and timing
+-----------------
+
+The top must balance its own registers against the insertion delay of each
+clock inside the block. The Liberty views carry it as clock-tree-path arcs.
+The figures below are the mean and the spread of the register clock pins,
+from ``scripts/clock_report.tcl`` with the flow's extraction (views build).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``, 8,082 registers
+     - 297.3 (281.3 to 307.4)
+     - 211.4
+     - 163.1 (154.1 to 170.5)
+   * - ``reg_clk``, 150 registers
+     - 121.1 (118.9 to 123.8)
+     - 84.7
+     - 64.7 (61.4 to 68.0)
+
+Every SRAM clock arrives within 18.9 ps of its launching and capturing
+flip-flops at FF (views build).
+
+The port budgets are input and output delays outside the block, counted from
+the mean clock arrival at the block's registers. Every input and clock has a
+``BUFx4_ASAP7_75t_R`` driver in the constraints.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
+     - Clock
      - Input delay
      - Output delay
      - Load
    * - ``smp_*``
-     - 40% of the ``clk`` period
-     - 40%
+     - ``clk``
+     - 40% (376.4 ps)
+     - 40% (376.4 ps)
      - 2 fF
    * - ``llr_*``
-     - 45%
-     - 45%
+     - ``clk``
+     - 45% (423.5 ps)
+     - 45% (423.5 ps)
      - 10 fF
    * - ``reg_*``
-     - 50% of the ``reg_clk`` period
-     - 50%
+     - ``reg_clk``
+     - 50% (2,000 ps)
+     - 50% (2,000 ps)
      - 4 fF
-   * - ``scan_*`` in functional mode, every port in shift mode
-     - 50%
-     - 50%
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - ``reg_clk``
+     - 50% (2,000 ps)
+     - 50% (2,000 ps)
+     - 4 fF
+   * - ``scan_in[31:1]``, ``scan_out[31:1]``
+     - ``clk``
+     - 50% (470.5 ps)
+     - 50% (470.5 ps)
+     - 4 fF
+   * - Every port in shift mode
+     - 10 ns on both clocks
+     - 50% (5,000 ps)
+     - 50% (5,000 ps)
      - 4 fF
 
-Every input and clock was timed with a ``BUFx4_ASAP7_75t_R`` driver. The
-``clk`` insertion delay is about 297 ps at SS and 163 ps at FF, and
-``reg_clk``'s 121 ps and 65 ps. Balance your tree to these latencies.
+``rst_n`` and ``reg_rst_n`` are asynchronous. Each is bounded to one period of
+its clock from the port to its synchronizer, with no hold check. Minimum
+delays are 0 on every port.
+
+Hold slack inside the block is 6.2 ps at FF, 13.9 ps at TT and 22.9 ps at SS
+in both modes (sign-off, run 6). The layout repaired hold to a margin of 5 ps
+on the flow's extraction, which reads 5.4 ps at FF on the final database
+(views build). Flat timing at a top can read hold inside a block a few
+picoseconds worse than the block alone, so time hold flat with
+``galingale_det.v`` and the SPEF if the top's clock at ``clk`` differs from
+an ideal one.
+
+Note these points when you time the top with the Liberty views:
+
+* The views are written in functional mode, with ``scan_en`` and
+  ``test_mode`` held at 0, so those two ports have no arcs. Time shift with
+  ``galingale_det.shift.sdc`` on the netlist.
+* The views leave out exceptions that use ``-through`` or ``-to``. In the
+  functional constraints these are the bounds on the crossings between
+  ``clk`` and ``reg_clk``, which lie inside the block.
+* The views have no input driver, so your own driver and slew count once.
+* The SRAMs are timed by fakeram models with 10% derates.
 
 Resets
 ------
 
-At power-up you assert both resets and release ``rst_n`` no earlier than
-``reg_rst_n``. Either reset can later be applied alone. The block
-synchronizes both in assertion and release, so each must be held for at
-least four cycles of its clock with the clock running. ``test_mode`` bypasses
-the synchronizers for test and must be 0 in functional use.
+Each domain has its own reset, synchronized to its clock in assertion and
+release by two flip-flops. At power-up you assert both resets and release
+``rst_n`` no earlier than ``reg_rst_n``. Later either reset can be applied
+alone. Hold each reset low for at least four cycles of its clock, with the
+clock running. ``test_mode`` must be 0 in functional use, and you change it
+only while both resets are held.
 
-Power
------
+.. list-table::
+   :header-rows: 1
 
-The block's supplies are ``VDD`` and ``VSS`` on its M9 straps. The static IR
-drop inside the block is 1.69% on ``VDD`` and 1.00% on ``VSS`` when it is fed
-over all its M9 pin shapes, against a budget of 2% per rail that the
-specification gives to the block. Your top-level grid adds its own drop, so
-the total at the cells is the sum of the two. The workload power is 86.4 mW,
-of which 66.5 mW are the SRAM models' figures.
+   * -
+     - Core domain
+     - Register domain
+   * - Reset and clock
+     - ``rst_n``, ``clk``
+     - ``reg_rst_n``, ``reg_clk``
+   * - Ports in reset
+     - ``smp_ready`` and ``llr_valid`` are low within two ``clk`` edges of
+       ``rst_n`` falling
+     - ``reg_ack`` is low within two ``reg_clk`` edges of ``reg_rst_n``
+       falling
+   * - State in reset
+     - Segments in the sample pairs, in detection and in the drain are
+       discarded, and the completed-segment count returns to 0. The
+       registers keep their values
+     - Every register returns to its reset value, and the reset values are
+       sent to the core at once
+   * - After release
+     - ``smp_ready`` stays low until the core has received the settings,
+       within 32 ``clk`` cycles while the register domain is out of reset.
+       Beats are then dropped until one with ``smp_first``, and
+       ``llr_valid`` stays low until a new segment has been detected
+     - A ``reg_req`` that is high is served as a new request
+
+No port accepts or offers a transfer while the logic behind it is in reset.
+With ``test_mode`` at 1 the synchronizers are bypassed, so ``smp_ready``,
+``llr_valid`` and ``reg_ack`` fall as soon as their reset does.
 
 Scan
 ----
 
-The block has 32 chains of at most 261 flip-flops. Chain 0 holds the
-``reg_clk`` domain (148 flip-flops) and chains 1 to 31 the ``clk`` domain.
-The scan flip-flops have inverting outputs, so a chain inverts the pattern
-when its length is odd. Shift at 100 MHz with ``scan_en`` = 1 and
-``test_mode`` = 1.
+Every flip-flop is on a chain except the four of the two reset
+synchronizers. Chain 0 holds the ``reg_clk`` domain. Chains 1 to 31 each hold
+one stripe of the ``clk`` domain, from west to east, and run up the west half
+of their stripe and down its east half, so each starts and ends at the south
+edge. No chain ends on a synchronizer's first stage. The order of the
+flip-flops is in the netlist, from each ``scan_in`` through the ``SI`` pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops each
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - ``reg_clk``
+     - 148
+     - As shifted in
+   * - 1, 3, 6, 9, 12, 15, 17, 20, 23, 26, 29
+     - ``clk``
+     - 260
+     - As shifted in
+   * - The other 20 of 2 to 31
+     - ``clk``
+     - 261
+     - Inverted
+
+The chain lengths come from the scan-stitching log (views build). The scan
+flip-flop (``SDFHx1`` to ``SDFHx3``) has only an inverting output ``QN``,
+which drives the next ``SI``. The k-th flip-flop of a chain therefore holds
+the shifted-in bit inverted k - 1 times, and a chain of odd length inverts
+its pattern.
+
+To shift, hold ``scan_en`` and ``test_mode`` at 1 and run both clocks at up
+to 100 MHz. ``scan_en`` selects the scan input of every flip-flop and opens
+every clock gate. ``test_mode`` bypasses the reset synchronizers, so the
+resets act directly. In functional use you hold ``scan_en``, ``test_mode``
+and every ``scan_in`` at 0.
+
+Rebuilding the views
+--------------------
+
+``make views`` rebuilds the whole folder whenever the final database, the
+GDS, the constraints or the scripts have changed. It runs the layout flow
+first if the final database is out of date. Check the result against
+``galingale_det.manifest``, which lists every file with its size and SHA-256
+sum.
