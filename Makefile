@@ -110,18 +110,39 @@ $(FINAL_DIR)/$(DESIGN).gds: $(BUILD)/15_final.odb flow/stream_gds.py flow/settin
 	@$(call timed,GDS_DEF=$(FINAL_DIR)/$(DESIGN).def GDS_OUT=$@ $(GDS_ENV) $(GDS_RUN) flow/stream_gds.py > $(BUILD)/gds.log 2>&1,gds) || (tail -20 $(BUILD)/gds.log; exit 1)
 	@tail -3 $(BUILD)/gds.log
 
-# Hand-off views: GDS, LEF abstract, Liberty at each corner, netlist, SPEF and SDC
+# Hand-off views: database, GDS, abstract, Liberty at each corner, netlists, SPEF,
+# the constraints of each mode, and the Vt mix and leakage before and after recovery
 VIEWS_DIR := $(BUILD)/views
+VIEWS_WORK := $(BUILD)/views_work
 VIEW_CORNERS := SS TT FF
-views: $(VIEWS_DIR)/$(DESIGN).lef
-$(VIEWS_DIR)/$(DESIGN).lef: $(BUILD)/15_final.odb $(FINAL_DIR)/$(DESIGN).gds flow/views.tcl $(FLOW_COMMON)
+VIEW_MODES := func shift
+VIEW_STAGES := 13_droute 15_final
+VIEW_FILES := $(DESIGN).odb $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).physical.v \
+              $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN).$(corner).spef) \
+              $(foreach mode,$(VIEW_MODES),$(DESIGN).$(mode).sdc) \
+              $(foreach stage,$(VIEW_STAGES),vt_mix.$(stage).rpt leakage.$(stage).rpt)
+VIEWS_MANIFEST := $(VIEWS_DIR)/$(DESIGN).manifest
+views: $(VIEWS_MANIFEST)
+$(VIEWS_MANIFEST): $(addprefix $(BUILD)/,$(addsuffix .odb,$(VIEW_STAGES))) $(FINAL_DIR)/$(DESIGN).gds \
+                   flow/views.tcl scripts/views_manifest.py scripts/vt_mix.tcl scripts/leakage.tcl \
+                   scripts/read_design.tcl $(FLOW_COMMON) $(foreach mode,$(VIEW_MODES),constraints/$(DESIGN).$(mode).sdc)
 	@echo "== views"
-	@mkdir -p $(VIEWS_DIR)
-	@for corner in $(VIEW_CORNERS); do \
-	  CORNER=$$corner $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	@rm -rf $(VIEWS_DIR) $(VIEWS_WORK) && mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	cp $(BUILD)/15_final.odb $(VIEWS_DIR)/$(DESIGN).odb
+	cp $(FINAL_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).gds
+	@for view in layout $(VIEW_MODES) $(VIEW_CORNERS); do \
+	  echo "view $$view"; \
+	  VIEW=$$view $(PNR_RUN) flow/views.tcl > $(VIEWS_WORK)/$$view.log 2>&1 || { tail -20 $(VIEWS_WORK)/$$view.log; exit 1; }; \
 	done
-	cp $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).v $(VIEWS_DIR)/
-	@ls $(VIEWS_DIR)
+	@for stage in $(VIEW_STAGES); do \
+	  echo "Vt mix and leakage of $$stage"; \
+	  VT_INPUT=$(BUILD)/$$stage.odb $(PNR_RUN) scripts/vt_mix.tcl > $(VIEWS_WORK)/vt_mix.$$stage.log 2>&1 || { tail -20 $(VIEWS_WORK)/vt_mix.$$stage.log; exit 1; }; \
+	  grep -E '$(REPORT_LINES)' $(VIEWS_WORK)/vt_mix.$$stage.log > $(VIEWS_DIR)/vt_mix.$$stage.rpt || exit 1; \
+	  LEAKAGE_INPUT=$(BUILD)/$$stage.odb $(PNR_RUN) scripts/leakage.tcl > $(VIEWS_WORK)/leakage.$$stage.log 2>&1 || { tail -20 $(VIEWS_WORK)/leakage.$$stage.log; exit 1; }; \
+	  grep -E '$(REPORT_LINES)' $(VIEWS_WORK)/leakage.$$stage.log > $(VIEWS_DIR)/leakage.$$stage.rpt || exit 1; \
+	done
+	$(PYTHON) scripts/views_manifest.py $(VIEWS_DIR) $(VIEW_FILES) --output $@
+	@cat $(VIEWS_DIR)/leakage.15_final.rpt
 
 # Clock figures and routed timing of a stage (STAGE, PARASITICS)
 clock-report: $(BUILD)/15_final.odb
