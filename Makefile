@@ -23,14 +23,14 @@ SHELL := /bin/bash
 .SECONDEXPANSION:
 
 .PHONY: all synth synth-lanes3 floorplan place repair dplace flow-ci check-flow check-floorplan \
-        netlist equiv early timing image image-routed cts groute droute vt fill final gds route views signoff \
+        netlist equiv early timing image image-routed cts groute droute vt hold fill final gds route views signoff \
         clock-report timing-routed clean FORCE
 
 all: dplace
 
 # Stages and their scripts, in flow order
-STAGES := 1_floorplan 2_macros 3_pins 4_scan 5_taps 6_grid 7_place 8_chains 9_repair 10_detail \
-          11_cts 12_groute 13_droute 13_vt 14_fill 15_final
+STAGES := 1_floorplan 2_macros 3_pins 4_scan 5_taps 6_grid 7_place 8_chains 8_spares 9_repair 10_detail \
+          11_cts 12_groute 13_droute 13_vt 13_hold 14_fill 15_final
 script_1_floorplan := flow/floorplan.tcl
 script_2_macros := flow/macros.tcl
 script_3_pins := flow/pins.tcl
@@ -39,12 +39,14 @@ script_5_taps := flow/taps.tcl
 script_6_grid := flow/power.tcl
 script_7_place := flow/place.tcl
 script_8_chains := flow/scan_chains.tcl
+script_8_spares := flow/spares.tcl
 script_9_repair := flow/repair.tcl
 script_10_detail := flow/detail_place.tcl
 script_11_cts := flow/cts.tcl
 script_12_groute := flow/global_route.tcl
 script_13_droute := flow/detail_route.tcl
 script_13_vt := flow/vt_recovery.tcl
+script_13_hold := flow/hold_eco.tcl
 script_14_fill := flow/fill.tcl
 script_15_final := flow/final.tcl
 
@@ -91,13 +93,14 @@ $(patsubst %,$(BUILD)/%.odb,$(STAGES)): $(BUILD)/%.odb: $(STAMPS)/%
 	@$(call timed,$(PNR_RUN) $(script_$*) > $(BUILD)/$*.log 2>&1,$*) || (tail -20 $(BUILD)/$*.log; exit 1)
 
 floorplan: $(BUILD)/6_grid.odb
-place: $(BUILD)/8_chains.odb
+place: $(BUILD)/8_spares.odb
 repair: $(BUILD)/9_repair.odb
 dplace: $(BUILD)/10_detail.odb
 cts: $(BUILD)/11_cts.odb
 groute: $(BUILD)/12_groute.odb
 droute: $(BUILD)/13_droute.odb
 vt: $(BUILD)/13_vt.odb
+hold: $(BUILD)/13_hold.odb
 fill: $(BUILD)/14_fill.odb
 final: $(BUILD)/15_final.odb
 route: gds
@@ -164,26 +167,27 @@ signoff-scripts: $(BUILD)/15_final.odb
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v
 	$(MAKE) --no-print-directory xcheck xcheck-netlist
 	$(MAKE) --no-print-directory vt-mix leakage CHECK_DB=$(BUILD)/15_final.odb
+	$(MAKE) --no-print-directory hold-report
 	STAGE=15_final PARASITICS=spef $(MAKE) --no-print-directory clock-report
 
 # Checks of the placed design
 CHECK_LINES := ^(PASS|FAIL|check|Error)
-check-floorplan: $(BUILD)/8_chains.odb
-	CHECK_STAGE=8_chains $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log | grep -E '$(CHECK_LINES)'
+check-floorplan: $(BUILD)/8_spares.odb
+	CHECK_STAGE=8_spares $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log | grep -E '$(CHECK_LINES)'
 
-check-flow: $(BUILD)/8_chains.odb
-	CHECK_STAGE=8_chains CHECK_MODE=func $(PNR_RUN) scripts/check_flow.tcl 2>&1 | tee $(BUILD)/check_flow_func.log | grep -E '$(CHECK_LINES)'
-	CHECK_STAGE=8_chains CHECK_MODE=shift $(PNR_RUN) scripts/check_flow.tcl 2>&1 | tee $(BUILD)/check_flow_shift.log | grep -E '$(CHECK_LINES)'
+check-flow: $(BUILD)/8_spares.odb
+	CHECK_STAGE=8_spares CHECK_MODE=func $(PNR_RUN) scripts/check_flow.tcl 2>&1 | tee $(BUILD)/check_flow_func.log | grep -E '$(CHECK_LINES)'
+	CHECK_STAGE=8_spares CHECK_MODE=shift $(PNR_RUN) scripts/check_flow.tcl 2>&1 | tee $(BUILD)/check_flow_shift.log | grep -E '$(CHECK_LINES)'
 
 flow-ci: check-flow check-floorplan netlist
 
 # Netlist of the last stage of the CI flow, and its proof against the RTL
-netlist: $(BUILD)/$(DESIGN).8_chains.v
-$(BUILD)/$(DESIGN).8_chains.v: $(BUILD)/8_chains.odb flow/write_netlist.tcl
-	STAGE=8_chains $(PNR_RUN) flow/write_netlist.tcl > $(BUILD)/write_netlist.log 2>&1
+netlist: $(BUILD)/$(DESIGN).8_spares.v
+$(BUILD)/$(DESIGN).8_spares.v: $(BUILD)/8_spares.odb flow/write_netlist.tcl
+	STAGE=8_spares $(PNR_RUN) flow/write_netlist.tcl > $(BUILD)/write_netlist.log 2>&1
 
-equiv: $(BUILD)/$(DESIGN).8_chains.v
-	@$(call timed,$(EQUIV_RUN) $(BUILD)/equiv $(BUILD)/$(DESIGN).8_chains.functional.v $(SYNTH_DIR)/stages "$(SLOW_LIBERTY)" $(RTL),equiv)
+equiv: $(BUILD)/$(DESIGN).8_spares.v
+	@$(call timed,$(EQUIV_RUN) $(BUILD)/equiv $(BUILD)/$(DESIGN).8_spares.functional.v $(SYNTH_DIR)/stages "$(SLOW_LIBERTY)" $(RTL),equiv)
 
 # Sign-off's early checks of the constraints and taps on the placed design
 early: $(BUILD)/10_detail.odb
@@ -231,9 +235,9 @@ CHECKS := build/checks
 CHECK_DB ?= $(BUILD)/10_detail.odb
 REPORT_LINES := ^(flavour|group|SLVT|LVT|RVT|SRAM|other|macro|total|PASS|FAIL|Error)
 
-.PHONY: scan-shift xcheck xcheck-netlist vt-mix leakage signoff-scripts
+.PHONY: scan-shift xcheck xcheck-netlist vt-mix leakage hold-report signoff-scripts
 
-SCAN_NETLIST ?= $(BUILD)/$(DESIGN).8_chains.v
+SCAN_NETLIST ?= $(BUILD)/$(DESIGN).8_spares.v
 scan-shift: $(SCAN_NETLIST)
 	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --work $(CHECKS)/scan
 
@@ -250,3 +254,9 @@ vt-mix: $(CHECK_DB)
 leakage: $(CHECK_DB)
 	@mkdir -p $(CHECKS)
 	LEAKAGE_INPUT=$(CHECK_DB) $(PNR_RUN) scripts/leakage.tcl 2>&1 | tee $(CHECKS)/leakage.log | grep -E '$(REPORT_LINES)'
+
+# Hold buffers by the kind of path they pad
+HOLD_DB ?= $(BUILD)/15_final.odb
+hold-report: $(HOLD_DB)
+	@mkdir -p $(CHECKS)
+	HOLD_INPUT=$(HOLD_DB) $(PNR_RUN) scripts/hold_buffers.tcl 2>&1 | tee $(CHECKS)/hold_buffers.log | grep -E '^(kind|scan|data|macro|port|total|PASS|FAIL|Error)'

@@ -35,6 +35,19 @@ proc clock_pin_of {inst} {
     get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"
 }
 
+proc input_pin_of {inst} {
+    get_pins -of_objects [get_cells [$inst getName]] -filter "name == A"
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
 proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
@@ -76,14 +89,14 @@ foreach inst [$block getInsts] {
 }
 puts "ungated leaf buffers of clk: [llength $leaves]"
 
-# Nearest leaf buffer to a point whose flip-flops arrive within the window around a time
+# Nearest leaf buffer to a point whose flip-flops arrive no earlier than a time
 proc nearest_leaf {x y time} {
-    global leaves macro_clock_window
+    global leaves
     set best ""
     set best_distance 0
     foreach leaf $leaves {
         lassign $leaf inst arrival
-        if {abs($arrival - $time) > $macro_clock_window} continue
+        if {$arrival < $time} continue
         lassign [$inst getLocation] leaf_x leaf_y
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$best eq "" || $distance < $best_distance} {
@@ -94,9 +107,12 @@ proc nearest_leaf {x y time} {
     return $best
 }
 
-# Hang each SRAM on a buffer of its own at its clock pin, driven from the input of
-# a leaf buffer near it whose flip-flops arrive with those that the SRAM exchanges
-# data with
+# Hang each SRAM on a buffer of its own at its clock pin, driven from the tree
+# near it. The SRAM is clocked ahead of the flip-flops that it exchanges data with
+# by a lead, because its inputs need about 50 ps of hold at every corner and have
+# setup to spare, and its outputs have hold to spare. The buffer hangs on the
+# input of the nearest leaf buffer, or further up the tree where that arrives too
+# late for the lead.
 set hung {}
 dict for {inst iterms} $macro_clocks {
     set name [$inst getName]
@@ -124,19 +140,26 @@ dict for {inst iterms} $macro_clocks {
         set flop_inst [$block findInst $flop]
         expr {$flop_inst ne "NULL" && [is_flop $flop_inst] ? $flop_inst : [continue]}
     }]
-    set target [mean [lmap flop $flops {fast_arrival [clock_pin_of $flop]}]]
+    set flop_arrival [mean [lmap flop $flops {fast_arrival [clock_pin_of $flop]}]]
+    set target [expr {$flop_arrival - $macro_clock_lead}]
 
     set box [[lindex $iterms 0] getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
     set leaf [nearest_leaf $pin_x $pin_y $target]
     if {$leaf eq ""} {
-        error "no leaf of clk arrives within $macro_clock_window ps of the flip-flops of $name"
+        error "no leaf of clk arrives after [format %.1f $target] ps for $name"
+    }
+    set tap [lindex $leaf 0]
+    while {[fast_arrival [input_pin_of $tap]] > $target - $macro_clock_buffer_delay} {
+        set driver [net_driver [pin_net $tap A]]
+        if {$driver eq "" || ![is_repeater $driver]} break
+        set tap $driver
     }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] "${name}_clock_buffer"]
     set net [odb::dbNet_create $block "${name}_clock"]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [pin_net [lindex $leaf 0] A]
+    [$buffer findITerm A] connect [pin_net $tap A]
     [$buffer findITerm Y] connect $net
     foreach iterm $iterms {
         $iterm connect $net
@@ -147,7 +170,7 @@ dict for {inst iterms} $macro_clocks {
 }
 detailed_placement
 
-# Size each SRAM buffer so that the SRAM arrives nearest its flip-flops
+# Size each SRAM buffer so that the SRAM arrives nearest its aim
 proc sram_error {entry} {
     global macro_clock_pins
     lassign $entry inst buffer target
@@ -179,11 +202,98 @@ foreach entry $hung {
     lassign $entry inst buffer target count
     lassign [dict get $best $inst] master error
     $buffer swapMaster $master
-    puts [format "%s: %d flip-flops at %.1f ps, SRAM %+.1f ps on %s" [$inst getName] $count $target $error [$master getName]]
+    puts [format "%s: %d flip-flops, SRAM aimed at %.1f ps, %+.1f ps off on %s" [$inst getName] $count $target $error [$master getName]]
 }
 detailed_placement
 puts "SRAMs hung on the register tree: [llength $hung]"
 global_connect
+
+# Scan input pin that a net reaches through buffers
+proc scan_input {net} {
+    foreach iterm [sink_pins $net] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Read each chain from its scan_in port
+set chains {}
+set scan_chains [llength [lmap term [$block getBTerms] {expr {[string match scan_in* [$term getName]] ? 1 : [continue]}}]]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set members {}
+    set head ""
+    set pin [scan_input [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+    while {$pin ne ""} {
+        if {$head eq ""} {
+            set head [$pin getNet]
+        }
+        set inst [$pin getInst]
+        lappend members $inst
+        set pin [scan_input [pin_net $inst QN]]
+    }
+    lappend chains [list $head $members]
+}
+
+# Order each chain by leaf net of the clock tree, the nets in the order in which
+# the chain first reached them. Flip-flops on one leaf net take their clock
+# together and need no hold buffers between them, while a step to another leaf
+# net sees the skew of the tree. The last flip-flop stays last, because the path
+# from it to the scan_out port may share buffers with its functional loads.
+proc leaf_steps {insts} {
+    set steps 0
+    set previous ""
+    foreach inst $insts {
+        set leaf [pin_net $inst CLK]
+        if {$previous ne "" && $leaf ne $previous} {
+            incr steps
+        }
+        set previous $leaf
+    }
+    return $steps
+}
+
+set crossings_before 0
+set crossings_after 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lassign [lindex $chains $chain] head members
+    set last [lindex $members end]
+    set groups {}
+    foreach inst [lrange $members 0 end-1] {
+        dict lappend groups [pin_net $inst CLK] $inst
+    }
+    set ordered [concat {*}[dict values $groups] [list $last]]
+    incr crossings_before [leaf_steps $members]
+    incr crossings_after [leaf_steps $ordered]
+
+    # Stitch the chain again from its head
+    set net $head
+    foreach inst $ordered {
+        set pin [$inst findITerm SI]
+        $pin disconnect
+        $pin connect $net
+        set net [pin_net $inst QN]
+    }
+}
+puts "scan steps between leaf nets: $crossings_before before the new order, $crossings_after after"
+
+# Remove the buffers that served only the old order
+set removed 1
+set buffers_removed 0
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![is_repeater $inst] || [$inst isDoNotTouch]} continue
+        set out [pin_net $inst Y]
+        if {$out eq "NULL" || [llength [$out getITerms]] > 1 || [llength [$out getBTerms]] > 0} continue
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out
+        incr buffers_removed
+        set removed 1
+    }
+}
+puts "buffers left without loads and removed: $buffers_removed"
 
 # Read the constraints again with the tree built, so that port budgets count
 # from the mean clock arrival
@@ -197,7 +307,9 @@ report_corner_slack "after the tree"
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 set before [llength [$block getInsts]]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 puts "hold buffers: [expr {[llength [$block getInsts]] - $before}]"
 
 # Legalize

@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 set ::clock_tree_built 1
-open_stage 13_vt $corners
+open_stage 13_hold $corners
 
 # Fill every gap in the rows, keeping the taps, and connect the supplies
 filler_placement $fill_cells

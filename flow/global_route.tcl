@@ -15,7 +15,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 set before [llength [$block getInsts]]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $route_hold_margin
+set_dont_use $hold_cells
 puts "hold buffers: [expr {[llength [$block getInsts]] - $before}]"
 detailed_placement
 check_placement -verbose

@@ -1,7 +1,7 @@
 # Repair after placement
 
 source flow/common.tcl
-open_stage 8_chains
+open_stage 8_spares
 
 # Buffer every port, then repair slew, capacitance and fanout, which also builds
 # the buffer tree of scan_en

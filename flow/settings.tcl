@@ -50,6 +50,7 @@ set dont_use_layout {
     *x1p*_ASAP7* *xp*_ASAP7*
     DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* DHL* DLL*
     ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+    ICG*_ASAP7_75t_SL ICG*_ASAP7_75t_L
 }
 set dont_use_synth [concat $dont_use_layout SDFH*]
 set clock_gate_cell ICGx1_ASAP7_75t_R
@@ -130,6 +131,25 @@ set scan_max_length 300
 # Placement
 set place_density 0.62
 
+# Spare cells for metal-only ECOs, in groups at a regular pitch over the
+# standard-cell area. The library has no two-input multiplexer, so an AOI22 or
+# OAI22 with the group's inverter serves as one.
+set spare_pitch {22.0 20.8}
+set spare_clearance 2.0
+set spare_reach 15.0
+set spare_cells {
+    nand2 NAND2x1_ASAP7_75t_R
+    nor2 NOR2x1_ASAP7_75t_R
+    inv INVx2_ASAP7_75t_R
+    buf BUFx2_ASAP7_75t_R
+    aoi21 AOI21x1_ASAP7_75t_R
+    oai21 OAI21x1_ASAP7_75t_R
+    aoi22 AOI22x1_ASAP7_75t_R
+    oai22 OAI22x1_ASAP7_75t_R
+    xor2 XOR2x1_ASAP7_75t_R
+    flop DFFHQNx1_ASAP7_75t_R
+}
+
 # Repair
 set setup_margin 0
 
@@ -142,24 +162,34 @@ set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/
 # register tree afterwards, each on a buffer of its own beside a leaf of the tree.
 set macro_clock_pins {clk wclk rclk}
 set cts_max_skew 20
-set macro_clock_window 10
+set macro_clock_lead 60
+set macro_clock_buffer_delay 15
 set macro_clock_buffer BUFx12f_ASAP7_75t_R
 set macro_clock_buffer_sizes {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 
-# Repair after the tree: hold at both corners with a margin for extraction
+# Repair after the tree: hold at both corners with a margin for extraction and
+# for the 4 to 6 ps that flat timing at the top reads worse inside the block
 set corners {SS FF}
 set cts_setup_margin 10
-set hold_margin 5
+set hold_margin 12
+
+# The delay cells fall under the bar on *xp* cells, and are freed for hold repair
+# alone. They take about a quarter fewer cells than buffers for the same delay.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Global routing
 set route_setup_margin 5
-set route_hold_margin 5
+set route_hold_margin 12
 
 # Threshold voltage recovery on the routed design
 # The setup margin is read on the router's own extraction, which reads setup about
 # 5 ps below sign-off.
 set vt_setup_margin 25
 set vt_batch_size 128
+
+# Hold repair on the routed design, read on the router's own extraction
+set routed_hold_margin 13
+set routed_setup_margin 0
 
 # Detailed routing and fill
 set fill_cells {}

@@ -88,11 +88,17 @@ proc candidates {suffix} {
 set slew_violations [sta::max_slew_violation_count]
 set capacitance_violations [sta::max_capacitance_violation_count]
 
+# Hold may not fall below the repair's margin, or below its routed value where that
+# is lower already
+foreach corner $corners {
+    set hold_floor($corner) [expr {min($hold_margin, [worst_slack -min -scene $corner])}]
+}
+
 proc timing_met {} {
-    global corners vt_setup_margin hold_margin slew_violations capacitance_violations
+    global corners vt_setup_margin hold_floor slew_violations capacitance_violations
     foreach corner $corners {
         if {[worst_slack -max -scene $corner] < $vt_setup_margin
-                || [worst_slack -min -scene $corner] < $hold_margin} {
+                || [worst_slack -min -scene $corner] < $hold_floor($corner)} {
             return 0
         }
     }
