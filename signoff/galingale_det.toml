@@ -2,10 +2,14 @@ include = "signoff/galingale_det.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's build folder; -D build=FOLDER judges another
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/galingale_det.synth.v"
-def = "build/flow/final/galingale_det.def"
-gds = "build/flow/final/galingale_det.gds"
+synth = "$build/synth/galingale_det.synth.v"
+def = "$build/final/galingale_det.def"
+gds = "$build/final/galingale_det.gds"
 
 [[mode]]
 name = "func"
