@@ -377,15 +377,57 @@ Each reset is synchronized to its clock in both assertion and release by
 synchronizer. The logic and the port gates (``smp_ready``, ``llr_valid``,
 ``reg_ack``) use that synchronized reset, so both change on the same clock
 edge and the path to each port is timed. No ASAP7 scan flip-flop has an
-asynchronous reset, so every flip-flop has a synchronous reset or none. The
-domain's reset is ORed into every clock-gate enable, so gated registers see
-their reset.
+asynchronous reset, so every flip-flop has a synchronous reset or none.
 
 Clock gates (``det_clock_gate`` on the ASAP7 ICG cell) are placed per
 recursion, per lane's LLR unit, on the bank pipelines, the window-store
 pipeline, the transpose column registers and write history, the drain and its
 LLR output register, and the register file. Synthesis may infer more on enabled registers. The test enable
 of every clock gate, instantiated or inferred, is ``scan_en``.
+
+An idle unit makes no SRAM access and stops its clocks. The read and write
+strobes (``rd_en``, ``wr_en``) of its SRAM wrappers are then low, and so are
+the enables of its clock gates, with the one exception that the table below
+gives. The packer is idle while no segment is being received, which is from
+the fourth ``clk`` edge after a segment's last beat transfers until the next
+beat with ``smp_first`` transfers. Every other unit of the core is idle while
+the core holds no received segment. That is the case after a core reset, and
+from the ``clk`` edge at which the last LLR beat of the last segment held
+transfers until the last beat of the next segment transfers. The register
+file is idle from the second ``reg_clk`` edge after ``reg_req`` falls until
+``reg_req`` rises again.
+
+A reset overrides the idle level of the clock gates. Each domain's
+synchronized reset is ORed into every clock-gate enable of that domain, so
+that gated registers see their reset. The SRAM strobes come from flip-flops
+with a synchronous reset and fall at the first clock edge at which the reset
+acts. Neither reset reaches the strobes or gates of the other domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - Reset
+     - While the reset acts
+     - While the unit is idle
+   * - ``rd_en`` and ``wr_en`` of the ten SRAM wrappers (``u_ram[i]/u_sram``
+       in ``u_sample_bank``, ``u_extr_bank`` and ``u_window_store``)
+     - ``rst_n``
+     - Low
+     - Low
+   * - Enable of every clock gate of the core except ``u_drain/u_output_gate``
+     - ``rst_n``
+     - High
+     - Low
+   * - Enable of ``u_drain/u_output_gate``
+     - ``rst_n``
+     - High
+     - High, because the LLR output register loads whenever it offers no beat
+   * - Enable of ``u_regs/u_register_gate``
+     - ``reg_rst_n``
+     - High
+     - Low, except in the first ``reg_clk`` cycle after the reset, which copies
+       the reset values to the active settings
 
 Full scan uses ``SCAN_CHAINS`` = 32 chains: one chain for the register
 domain and the rest balanced over the core. The first synthesis gave 8,228
