@@ -212,7 +212,7 @@ clean:
 	rm -rf $(BUILD)
 
 # Functional checks
-.PHONY: model-test lane-test lanes3 bench ci
+.PHONY: model-test lane-test lanes3 idle bench ci
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -222,6 +222,9 @@ lane-test:
 
 lanes3:
 	SIM_TOP=galingale_tb SIM_BUILD=$(SIM_BUILD) SIM_RUN=$(SIM_RUN) tests/lanes3/run.sh
+
+idle:
+	SIM_BUILD=$(SIM_BUILD) SIM_RUN=$(SIM_RUN) tests/idle/run.sh
 
 bench:
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_bench
