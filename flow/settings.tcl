@@ -134,6 +134,7 @@ set place_density 0.62
 # Spare cells for metal-only ECOs, in groups at a regular pitch over the
 # standard-cell area. The library has no two-input multiplexer, so an AOI22 or
 # OAI22 with the group's inverter serves as one.
+set spare_prefix spare_
 set spare_pitch {22.0 20.8}
 set spare_clearance 2.0
 set spare_reach 15.0

@@ -40,7 +40,7 @@ proc module_of {name} {
 proc modules_near {x y distance} {
     set counts {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} continue
+        if {[[$inst getMaster] isBlock] || [string match ${::spare_prefix}* [$inst getName]]} continue
         lassign [$inst getLocation] inst_x inst_y
         if {abs($inst_x - $x) + abs($inst_y - $y) > $distance} continue
         set module [module_of [$inst getName]]
@@ -68,7 +68,7 @@ foreach point $points {
         dict incr near $module
     }
     set modules [dict keys [lsort -integer -decreasing -stride 2 -index 1 $counts]]
-    set prefix [format "spare_%02d" $group]
+    set prefix [format "%s%02d" $spare_prefix $group]
     set low [odb::dbNet_create $block ${prefix}_low]
     set row_x $x
     foreach {kind master} [concat tie_low $tie_master $spare_cells] {

@@ -39,7 +39,7 @@ proc flop_clock_pin {name} {
 set registers(clk) {}
 set registers(reg_clk) {}
 foreach inst [$block getInsts] {
-    if {[is_flop $inst]} {
+    if {[is_flop $inst] && ![string match ${spare_prefix}* [$inst getName]]} {
         lappend registers([clock_port $inst]) [$inst getName]
     }
 }
@@ -126,11 +126,11 @@ foreach inst [$block getInsts] {
     set times [lmap flop $flops {arrival [flop_clock_pin $flop] FF}]
     foreach pin $clock_pins {
         set own [arrival [get_pins $pin] FF]
-        set early [expr {$own - [tcl::mathfunc::max {*}$times]}]
-        set late [expr {$own - [tcl::mathfunc::min {*}$times]}]
-        set worst [expr {max(abs($early), abs($late))}]
-        puts [format "sram %-48s FF: %.1f ps, %+.1f ps from the mean of %d flip-flops, %.1f ps from the farthest%s" \
-            $pin $own [expr {$own - [mean $times]}] [llength $times] $worst [expr {$worst > 20 ? " OVER 20" : ""}]]
+        set lead [expr {[mean $times] - $own}]
+        set early [expr {[tcl::mathfunc::min {*}$times] - $own}]
+        set late [expr {[tcl::mathfunc::max {*}$times] - $own}]
+        puts [format "sram %-48s FF: %.1f ps, %.1f ps ahead of the mean of %d flip-flops (%.1f to %.1f)%s" \
+            $pin $own $lead [llength $times] $early $late [expr {abs($lead - $macro_clock_lead) > 20 ? " OFF THE LEAD" : ""}]]
     }
 }
 
