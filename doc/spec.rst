@@ -493,9 +493,11 @@ edge faces another macro closer than 5 um.
      - south
 
 The SRAM clock pins are taken off the macro tree and hung on the register
-tree after clock tree synthesis, so that each SRAM's clock arrives within
-20 ps of its launching and capturing flip-flops at the fast corner. Each
-macro input then needs room for about five hold buffers near its pin. Signal
+tree after clock tree synthesis, so that each SRAM's clock arrives 60 ps
+ahead of the mean of its launching and capturing flip-flops at the fast
+corner. The SRAM inputs need about 50 ps of hold at every corner and have
+several hundred picoseconds of setup to spare, and the read data have hold
+to spare, so the lead takes the place of hold buffers at the macro pins. Signal
 routing uses M2 to M7. The power grid has M1 and M2 rails, straps on M5 and
 M6 that also reach the macros' M4 supply pins, and a mesh on M8 and M9, which
 carry no signal.
