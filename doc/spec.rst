@@ -501,3 +501,16 @@ to spare, so the lead takes the place of hold buffers at the macro pins. Signal
 routing uses M2 to M7. The power grid has M1 and M2 rails, straps on M5 and
 M6 that also reach the macros' M4 supply pins, and a mesh on M8 and M9, which
 carry no signal.
+
+Hold is closed to at least 10 ps at SS and FF in both modes, because flat
+timing at the SoC's top level reads hold inside a block 4 to 6 ps worse than
+the block alone. Hold repair aims at 12 ps before routing and at 13 ps on the
+routed design, where sign-off reads about 2 ps below the router's extraction.
+
+Spare cells for metal-only ECOs stand on a grid of 22.0 x 20.8 um over the
+core, one group at each point that is at least 2 um from a macro and has
+logic within 15 um. A group holds NAND2, NOR2, INV, BUF, AOI21, OAI21,
+AOI22, OAI22, XOR2 and a DFFHQN flip-flop, all RVT, with every input on the
+group's tie-low cell and every output open. The library has no two-input
+multiplexer, so an AOI22 or OAI22 with the inverter serves as one. The
+instances are named ``spare_NN_KIND`` and are kept off the scan chains.
