@@ -8,8 +8,10 @@ for every one, and each row names the test or run that covers it. A second
 reading of the plan added the cases C1 to C3.
 
 Bench runs are named as the testbench's plusargs (``+test=NAME``), and
-results are those of the runs recorded in ``runs/index.rst`` (run 4 is the
-whole sign-off that passed).
+results are those of the runs recorded in ``runs/index.rst``. Run 4 was the
+first whole sign-off that passed, and run 10 is the recorded sign-off of the
+layout with spare cells and the raised hold margin. Every bench run named
+below passed in both.
 
 .. list-table::
    :header-rows: 1
@@ -82,9 +84,12 @@ whole sign-off that passed).
        16,000 buffers.
      - high
      - SRAM clock pins hang on the register tree after clock tree synthesis,
-       within 20 ps of their flip-flops at the fast corner.
-     - The clock-tree stage report and hold-buffer count in ``runs/``.
-     - Every SRAM within 18.9 ps of its flip-flops at FF, 4,456 hold buffers in all (run 4).
+       60 ps ahead of the mean of their flip-flops at the fast corner,
+       because their inputs need hold and have setup to spare.
+     - The clock report (``make clock-report``) and ``make hold-report``.
+     - Every SRAM 48 to 66 ps ahead of its flip-flops at FF, no hold buffer
+       at an SRAM input, 3,396 hold buffers in all (run 10). Run 4 had the
+       SRAMs within 18.9 ps and 4,456 hold buffers.
    * - R8
      - Fifteen core chains of at most 300 cannot hold about 4,700 core
        flip-flops.

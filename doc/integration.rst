@@ -7,11 +7,10 @@ clock trees, scan chains and power grid up to M9. The ports and their
 behaviour are described in ``doc/interface.rst``, and this document gives what
 you need to place, power, clock and test the block at the top level.
 
-Every figure names the run or build it comes from. Runs are listed in
-``runs/index.rst``. "Views build" marks figures read from the final database
-built at commit ``a450e58`` by ``make views``, ``scripts/clock_report.tcl`` or
-the flow's own logs. That database is the layout of run 6, whose
-leakage-recovery figures its log repeats.
+Every figure names the run it comes from. Runs are listed in
+``runs/index.rst``. Run 10 is ``make signoff`` from a clean clone at commit
+``c3c7bb2``, which built the layout, the views and the project's own reports
+and ended in SIGNOFF PASS.
 
 Views
 -----
@@ -54,7 +53,7 @@ files go to ``build/flow/views_work/``.
      - Size and SHA-256 sum of every other file
 
 Taps and fillers (and decap cells, where a layout has them) are physical-only
-and are left out of ``galingale_det.v``. Tie cells and any spare cells have
+and are left out of ``galingale_det.v``. Tie cells and the spare cells have
 a logic function and a Liberty view, so both netlists keep them.
 
 ASAP7 has one set of extraction rules, and sign-off extracts its SS, TT and FF
@@ -139,7 +138,7 @@ Pins
      - See `Power`_
 
 Signal pins are 0.024 um wide and reach 0.084 um into the block (0.096 um for
-the scan pins). Spans are from the abstract of the views build.
+the scan pins). Spans are from the abstract of run 10.
 
 Keep-outs
 ---------
@@ -193,22 +192,22 @@ um wide.
      - Value
      - Source
    * - Workload power at TT
-     - 86.32 mW
-     - Sign-off, run 6
+     - 85.99 mW
+     - Sign-off, run 10
    * - Of which the SRAM models
      - 66.5 mW
      - Sign-off, run 4 (86.43 mW in all)
    * - Leakage at TT
-     - 1,299.6 uW, of which 10.6 uW in standard cells
-     - ``leakage.15_final.rpt``, views build
+     - 1,294.4 uW, of which 5.4 uW in standard cells
+     - ``leakage.15_final.rpt``, run 10
    * - Static drop on ``VDD`` at 0.7 V, fed at the M9 pins
      - 1.69% (11.8 mV)
-     - Sign-off, run 4
+     - Sign-off, run 10
    * - Static drop on ``VSS`` at 0.7 V, fed at the M9 pins
      - 1.00% (7.0 mV)
-     - Sign-off, run 4
+     - Sign-off, run 10
 
-Four instances draw 345 mW of workload power. The drop is the block's own
+Four instances draw 344 mW of workload power. The drop is the block's own
 share, with every M9 pin shape held at the supply, and is held to 2% per
 rail (``signoff/galingale_det.limits.toml``). Your grid's drop to the pins
 comes on top of it. The SRAMs are fakeram models, so their power and the drop
@@ -220,7 +219,7 @@ Clocks and timing
 The top must balance its own registers against the insertion delay of each
 clock inside the block. The Liberty views carry it as clock-tree-path arcs.
 The figures below are the mean and the spread of the register clock pins,
-from ``scripts/clock_report.tcl`` with the flow's extraction (views build).
+from ``make clock-report`` with the flow's extraction (run 10).
 
 .. list-table::
    :header-rows: 1
@@ -230,16 +229,18 @@ from ``scripts/clock_report.tcl`` with the flow's extraction (views build).
      - TT (ps)
      - FF (ps)
    * - ``clk``, 8,082 registers
-     - 297.3 (281.3 to 307.4)
-     - 211.4
-     - 163.1 (154.1 to 170.5)
+     - 302.2 (289.6 to 319.0)
+     - 212.0
+     - 161.2 (151.9 to 178.1)
    * - ``reg_clk``, 150 registers
-     - 121.1 (118.9 to 123.8)
-     - 84.7
-     - 64.7 (61.4 to 68.0)
+     - 170.3 (166.4 to 173.7)
+     - 117.6
+     - 88.1 (84.9 to 90.3)
 
-Every SRAM clock arrives within 18.9 ps of its launching and capturing
-flip-flops at FF (views build).
+Each SRAM clock is aimed 60 ps ahead of the mean arrival of its launching and
+capturing flip-flops, because the SRAM inputs need about 50 ps of hold. At FF
+the SRAMs arrive 47.7 to 65.7 ps ahead (run 10). The SRAM clocks are inside
+the block, so this needs nothing from the top.
 
 The port budgets are input and output delays outside the block, counted from
 the mean clock arrival at the block's registers. Every input and clock has a
@@ -288,13 +289,12 @@ the mean clock arrival at the block's registers. Every input and clock has a
 its clock from the port to its synchronizer, with no hold check. Minimum
 delays are 0 on every port.
 
-Hold slack inside the block is 6.2 ps at FF, 13.9 ps at TT and 22.9 ps at SS
-in both modes (sign-off, run 6). The layout repaired hold to a margin of 5 ps
-on the flow's extraction, which reads 5.4 ps at FF on the final database
-(views build). Flat timing at a top can read hold inside a block a few
-picoseconds worse than the block alone, so time hold flat with
-``galingale_det.v`` and the SPEF if the top's clock at ``clk`` differs from
-an ideal one.
+Hold slack inside the block is 16.1 ps at FF, 23.6 ps at TT and 34.8 ps at
+SS in both modes (sign-off, run 10). The block keeps at least 10 ps, because
+flat timing at a top can read hold inside a block 4 to 6 ps worse than the
+block alone. The layout repaired hold to 12 ps before routing and to 13 ps
+on the routed wires. Time hold flat with ``galingale_det.v`` and the SPEF if
+the top's clock at ``clk`` differs from an ideal one.
 
 Note these points when you time the top with the Liberty views:
 
@@ -352,11 +352,14 @@ Scan
 ----
 
 Every flip-flop is on a chain except the four of the two reset
-synchronizers. Chain 0 holds the ``reg_clk`` domain. Chains 1 to 31 each hold
-one stripe of the ``clk`` domain, from west to east, and run up the west half
-of their stripe and down its east half, so each starts and ends at the south
-edge. No chain ends on a synchronizer's first stage. The order of the
-flip-flops is in the netlist, from each ``scan_in`` through the ``SI`` pins.
+synchronizers and the spare flip-flops. Chain 0 holds the ``reg_clk``
+domain. Chains 1 to 31 each hold one stripe of the ``clk`` domain, from west
+to east. A chain is first stitched up the west half of its stripe and down
+its east half, and after the clock tree is built its flip-flops are grouped
+by leaf net of the tree, which keeps most steps within one leaf net and
+saves hold buffers. No chain ends on a synchronizer's first stage. The order
+of the flip-flops is in the netlist, from each ``scan_in`` through the
+``SI`` pins.
 
 .. list-table::
    :header-rows: 1
@@ -378,7 +381,7 @@ flip-flops is in the netlist, from each ``scan_in`` through the ``SI`` pins.
      - 261
      - Inverted
 
-The chain lengths come from the scan-stitching log (views build). The scan
+The chain lengths come from the scan-stitching log (run 10). The scan
 flip-flop (``SDFHx1`` to ``SDFHx3``) has only an inverting output ``QN``,
 which drives the next ``SI``. The k-th flip-flop of a chain therefore holds
 the shifted-in bit inverted k - 1 times, and a chain of odd length inverts
@@ -389,6 +392,19 @@ to 100 MHz. ``scan_en`` selects the scan input of every flip-flop and opens
 every clock gate. ``test_mode`` bypasses the reset synchronizers, so the
 resets act directly. In functional use you hold ``scan_en``, ``test_mode``
 and every ``scan_in`` at 0.
+
+Spare cells
+-----------
+
+The block holds 319 spare cells for metal-only ECOs, in 29 groups on a grid
+of 22.0 x 20.8 um over the standard-cell area (run 10). Each group has
+NAND2x1, NOR2x1, INVx2, BUFx2, AOI21x1, OAI21x1, AOI22x1, OAI22x1, XOR2x1
+and DFFHQNx1, all RVT, with every input on the group's ``TIELOx1`` and every
+output open. An AOI22 or OAI22 with the inverter serves as a multiplexer.
+The instances are named ``spare_NN_KIND`` (for example ``spare_12_nand2``),
+and ``flow/spares.tcl`` prints where each group stands and which modules lie
+within 15 um of it. The spare flip-flop's clock is tied low, so it is on no
+chain and no clock tree until an ECO wires it.
 
 Rebuilding the views
 --------------------

@@ -60,6 +60,13 @@ copies were not kept. The table gives the damage and what the check printed.
    * - Leakage report
      - Platform copy whose ``fakeram7_64x256`` Liberty has no cell
      - ``no Liberty cell for fakeram7_64x256``
+   * - Hold-buffer report
+     - The database of stage ``8_spares``, which holds no hold buffer
+     - ``FAIL  hold buffers: no cell named hold* in build/flow/8_spares.odb``
+   * - Reset and idle checks (``make idle``)
+     - Each of the five surviving control mutants, built by hand in an RTL
+       copy, and six more damaged copies
+     - Every copy failed, as ``runs/06_surviving_mutants.rst`` lists
 
 The four-state check also failed once on the real synthesized netlist, when
 the core reset was released before the register domain's. That led to the

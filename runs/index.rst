@@ -73,7 +73,7 @@ recorded sign-off run.
      - 5,879.4
      - ``runs/03_routed_signoff.rst``
    * - 6
-     - working tree
+     - ``ea0b1d9``
      - routed with Vt recovery, whole sign-off (SIGNOFF PASS)
      - +30.2
      - 0
@@ -82,6 +82,48 @@ recorded sign-off run.
      - 0
      - 5,879.4
      - ``runs/05_vt_recovery.rst``
+   * - 7
+     - ``65575ab`` with the old hold margins
+     - routed, sign-off ``slack`` only
+     - +31.7
+     - 0
+     - +7.5 (worst corner)
+     - 0
+     - 0
+     -
+     - ``runs/07_closure.rst``
+   * - 8
+     - ``65575ab``
+     - routed with spare cells and routed hold repair, whole sign-off
+       (all passed but ``record``)
+     - +28.7
+     - 0
+     - +34.8 / +16.1
+     - 0
+     - 0
+     - 5,766.5
+     - ``runs/07_closure.rst``
+   * - 9
+     - ``65575ab``
+     - DRC of run 8's GDS, seeds 1 to 4 (each PASS)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``runs/07_closure.rst``
+   * - 10
+     - ``c3c7bb2``
+     - ``make signoff`` from a clean clone, figures recorded (SIGNOFF PASS)
+     - +28.7
+     - 0
+     - +34.8 / +16.1
+     - 0
+     - 0
+     - 5,766.5
+     - ``runs/07_closure.rst``
 
 ``runs/04_checks_seen_to_fail.rst`` records how each of the project's own
-checks was seen to fail on a damaged input.
+checks was seen to fail on a damaged input, and
+``runs/06_surviving_mutants.rst`` the mutant runs with the idle checks.
