@@ -190,7 +190,6 @@ set vt_batch_size 128
 
 # Hold repair on the routed design, read on the router's own extraction
 set routed_hold_margin 13
-set routed_setup_margin 0
 
 # Detailed routing and fill
 set fill_cells {}
