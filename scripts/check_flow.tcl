@@ -36,13 +36,20 @@ item constraints [expr {[llength $unmatched] == 0}] \
 
 # Nothing is unconstrained. The timer lists endpoints and inputs that only a
 # set_max_delay bounds; those count as constrained where a path reaches them.
+# The spare flip-flops have their clock pins tied low until an ECO uses them,
+# so they are counted apart.
 tee -variable setup_messages -quiet {check_setup -verbose}
 set loose {}
+set spares 0
 set kind ""
 foreach line [split $setup_messages "\n"] {
     if {[regexp {^Warning: There (?:is|are) \d+ (.*)\.$} $line -> kind]} continue
     set name [string trim $line]
     if {$name eq ""} continue
+    if {[string match "*unclocked*" $kind] && [string match ${spare_prefix}*/CLK $name]} {
+        incr spares
+        continue
+    }
     if {[string match "*unconstrained endpoint*" $kind]} {
         set pins [get_pins -quiet $name]
         set ports [get_ports -quiet $name]
@@ -54,7 +61,7 @@ foreach line [split $setup_messages "\n"] {
     lappend loose "$name ($kind)"
 }
 item constrained [expr {[llength $loose] == 0}] \
-    [expr {[llength $loose] ? "[llength $loose] unconstrained: [join [lrange $loose 0 9] {, }]" : "every endpoint, input and output is constrained"}]
+    [expr {[llength $loose] ? "[llength $loose] unconstrained: [join [lrange $loose 0 9] {, }]" : "every endpoint, input and output is constrained, besides $spares unclocked spare flip-flops"}]
 
 # Macros are legal: placed and fixed, inside the core, on the manufacturing grid, apart
 set core [$block getCoreArea]
