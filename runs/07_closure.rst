@@ -138,13 +138,24 @@ the router's extraction.
 Against run 7, the margin costs 1,555 hold buffers and 91.2 um2, 1.6% of the
 cell area, for 8.6 ps of hold. The routed stage alone added 1,327 cells.
 
+In runs 8 and 10 the routed stage used a command of the router's own. From
+run 11 on it is written with OpenROAD's ECO commands: an incremental global
+route, ``repair_timing -hold``, legalization, the wires of every net of a new
+or moved cell destroyed, and ``detailed_route``. Run 11 is ``make signoff``
+from a clean clone at ``e21c55a`` with ``--record``, and it ended in SIGNOFF
+PASS with the same timing as run 10 to 0.005 ps. The stage added 1,329
+cells, and the final layout holds 3,398 hold buffers and 35,883 logic cells
+(5,766.6 um2).
+
 Leakage recovery on the new layout
 ----------------------------------
 
 With the clock gates RVT, the recovery stage starts from far less SLVT.
 Leakage at TT from ``make leakage``, and the mix from ``make vt-mix``, on
 ``13_droute`` (before the recovery) and ``15_final`` (after it and after the
-routed hold repair) of run 8:
+routed hold repair) of run 8. The views of runs 10 and 11 carry the same
+reports with the same figures, except that run 11 has two more RVT cells
+(34,884) after the recovery.
 
 .. list-table::
    :header-rows: 1

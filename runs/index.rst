@@ -123,6 +123,17 @@ recorded sign-off run.
      - 0
      - 5,766.5
      - ``runs/07_closure.rst``
+   * - 11
+     - ``e21c55a``
+     - routed hold repair in OpenROAD's ECO commands, ``make signoff`` from
+       a clean clone, figures recorded (SIGNOFF PASS)
+     - +28.7
+     - 0
+     - +34.8 / +16.1
+     - 0
+     - 0
+     - 5,766.6
+     - ``runs/07_closure.rst``
 
 ``runs/04_checks_seen_to_fail.rst`` records how each of the project's own
 checks was seen to fail on a damaged input, and

@@ -1,6 +1,6 @@
 name,figure,value
 galingale_det,bench_segment_cycles,7045
-galingale_det,cell_area_um2,5766.51
+galingale_det,cell_area_um2,5766.62
 galingale_det,core_area_um2,22006.4
 galingale_det,die_area_um2,23326
 galingale_det,die_aspect_ratio,1.40042
@@ -9,8 +9,8 @@ galingale_det,exceptions,20
 galingale_det,hold_slack_ns,0.016097
 galingale_det,max_delays_ns,14.941
 galingale_det,period_ns,0.941
-galingale_det,power_mw,85.9862
-galingale_det,setup_slack_ns,0.028675
+galingale_det,power_mw,85.9846
+galingale_det,setup_slack_ns,0.02867
 galingale_det,synth_cells,30107
 galingale_det,timed_endpoints,35956
-galingale_det,wire_length_um,220225
+galingale_det,wire_length_um,220236
