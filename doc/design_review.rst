@@ -9,9 +9,9 @@ reading of the plan added the cases C1 to C3.
 
 Bench runs are named as the testbench's plusargs (``+test=NAME``), and
 results are those of the runs recorded in ``runs/index.rst``. Run 4 was the
-first whole sign-off that passed, and run 10 is the recorded sign-off of the
-layout with spare cells and the raised hold margin. Every bench run named
-below passed in both.
+first whole sign-off that passed, and run 13 is the release run of release
+1.0, on the layout with spare cells and the raised hold margin. Every bench
+run named below passed in both.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +88,7 @@ below passed in both.
        because their inputs need hold and have setup to spare.
      - The clock report (``make clock-report``) and ``make hold-report``.
      - Every SRAM 48 to 66 ps ahead of its flip-flops at FF, no hold buffer
-       at an SRAM input, 3,396 hold buffers in all (run 10). Run 4 had the
+       at an SRAM input, 3,398 hold buffers in all (run 13). Run 4 had the
        SRAMs within 18.9 ps and 4,456 hold buffers.
    * - R8
      - Fifteen core chains of at most 300 cannot hold about 4,700 core

@@ -8,9 +8,10 @@ behaviour are described in ``doc/interface.rst``, and this document gives what
 you need to place, power, clock and test the block at the top level.
 
 Every figure names the run it comes from. Runs are listed in
-``runs/index.rst``. Run 10 is ``make signoff`` from a clean clone at commit
-``c3c7bb2``, which built the layout, the views and the project's own reports
-and ended in SIGNOFF PASS.
+``runs/index.rst``. Run 13 is the release run of release 1.0
+(``doc/releases.rst``): ``make signoff`` from a clean clone of commit
+``f435f9c`` with sign-off's release bars. It built the layout, the views and
+the project's own reports, and ended in SIGNOFF PASS.
 
 Views
 -----
@@ -66,10 +67,11 @@ library of ``BUFx4_ASAP7_75t_R``. Scan shift is timed by
 ``galingale_det.shift.sdc`` alone, because the Liberty views are of the
 functional mode. No mode times capture on its own.
 
-Two clean builds from the same final database (views build) gave the same
-SHA-256 sum for every file. The writers put no date into any view, and the
-GDS is streamed without time stamps. Each written file carries the version of
-the tool that wrote it, so a new tool version changes the sums.
+The hand-off folders of two clean builds, run 11 from commit ``e21c55a`` and
+run 13 from ``f435f9c``, have the same size and SHA-256 sum for every file.
+The writers put no date into any view, and the GDS is streamed without time
+stamps. Each written file carries the version of the tool that wrote it, so
+a new tool version changes the sums.
 
 Outline and placement
 ---------------------
@@ -138,7 +140,7 @@ Pins
      - See `Power`_
 
 Signal pins are 0.024 um wide and reach 0.084 um into the block (0.096 um for
-the scan pins). Spans are from the abstract of run 10.
+the scan pins). Spans are from the abstract of run 13.
 
 Keep-outs
 ---------
@@ -192,20 +194,20 @@ um wide.
      - Value
      - Source
    * - Workload power at TT
-     - 85.99 mW
-     - Sign-off, run 10
+     - 85.98 mW
+     - Sign-off, run 13
    * - Of which the SRAM models
-     - 66.5 mW
-     - Sign-off, run 4 (86.43 mW in all)
+     - 66.43 mW
+     - Sign-off, run 13
    * - Leakage at TT
      - 1,294.4 uW, of which 5.4 uW in standard cells
-     - ``leakage.15_final.rpt``, run 10
+     - ``leakage.15_final.rpt``, run 13
    * - Static drop on ``VDD`` at 0.7 V, fed at the M9 pins
      - 1.69% (11.8 mV)
-     - Sign-off, run 10
+     - Sign-off, run 13
    * - Static drop on ``VSS`` at 0.7 V, fed at the M9 pins
      - 1.00% (7.0 mV)
-     - Sign-off, run 10
+     - Sign-off, run 13
 
 Four instances draw 344 mW of workload power. The drop is the block's own
 share, with every M9 pin shape held at the supply, and is held to 2% per
@@ -219,7 +221,7 @@ Clocks and timing
 The top must balance its own registers against the insertion delay of each
 clock inside the block. The Liberty views carry it as clock-tree-path arcs.
 The figures below are the mean and the spread of the register clock pins,
-from ``make clock-report`` with the flow's extraction (run 10).
+from ``make clock-report`` with the flow's extraction (run 13).
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +241,7 @@ from ``make clock-report`` with the flow's extraction (run 10).
 
 Each SRAM clock is aimed 60 ps ahead of the mean arrival of its launching and
 capturing flip-flops, because the SRAM inputs need about 50 ps of hold. At FF
-the SRAMs arrive 47.7 to 65.7 ps ahead (run 10). The SRAM clocks are inside
+the SRAMs arrive 47.7 to 65.7 ps ahead (run 13). The SRAM clocks are inside
 the block, so this needs nothing from the top.
 
 The port budgets are input and output delays outside the block, counted from
@@ -290,7 +292,7 @@ its clock from the port to its synchronizer, with no hold check. Minimum
 delays are 0 on every port.
 
 Hold slack inside the block is 16.1 ps at FF, 23.6 ps at TT and 34.8 ps at
-SS in both modes (sign-off, run 10). The block keeps at least 10 ps, because
+SS in both modes (sign-off, run 13). The block keeps at least 10 ps, because
 flat timing at a top can read hold inside a block 4 to 6 ps worse than the
 block alone. The layout repaired hold to 12 ps before routing and to 13 ps
 on the routed wires. Time hold flat with ``galingale_det.v`` and the SPEF if
@@ -381,7 +383,7 @@ of the flip-flops is in the netlist, from each ``scan_in`` through the
      - 261
      - Inverted
 
-The chain lengths come from the scan-stitching log (run 10). The scan
+The chain lengths come from the scan-stitching log (run 13). The scan
 flip-flop (``SDFHx1`` to ``SDFHx3``) has only an inverting output ``QN``,
 which drives the next ``SI``. The k-th flip-flop of a chain therefore holds
 the shifted-in bit inverted k - 1 times, and a chain of odd length inverts
@@ -397,7 +399,7 @@ Spare cells
 -----------
 
 The block holds 319 spare cells for metal-only ECOs, in 29 groups on a grid
-of 22.0 x 20.8 um over the standard-cell area (run 10). Each group has
+of 22.0 x 20.8 um over the standard-cell area (run 13). Each group has
 NAND2x1, NOR2x1, INVx2, BUFx2, AOI21x1, OAI21x1, AOI22x1, OAI22x1, XOR2x1
 and DFFHQNx1, all RVT, with every input on the group's ``TIELOx1`` and every
 output open. An AOI22 or OAI22 with the inverter serves as a multiplexer.

@@ -272,11 +272,45 @@ side by side with three cores each (``signoff run signoff/galingale_det.toml
      - 557 s
      - 35,116 in 14 rules
 
+The routed hold repair was then rewritten (run 11), which changed the GDS,
+so run 12 repeated the four draws on the GDS of run 11, with two cores each.
+That GDS has the same SHA-256 sum as the release build's (run 13), whose
+own default draw passed as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw on the release GDS
+     - Verdict
+     - Time
+     - Stock markers not judged
+   * - Default (run 13)
+     - PASS, 3 of 3 items
+     - 727 s
+     - 35,102 in 14 rules
+   * - Seed 1 (run 12)
+     - PASS, 3 of 3 items
+     - 876 s
+     - 36,605 in 15 rules
+   * - Seed 2 (run 12)
+     - PASS, 3 of 3 items
+     - 925 s
+     - 35,504 in 14 rules
+   * - Seed 3 (run 12)
+     - PASS, 3 of 3 items
+     - 888 s
+     - 36,639 in 15 rules
+   * - Seed 4 (run 12)
+     - PASS, 3 of 3 items
+     - 879 s
+     - 35,116 in 14 rules
+
 Each draw also printed the notes that the fakeram black boxes were taken as
 their LEF pins and that 50 of the 247 windows were run. The draws can
-overlap, and which windows they shared was not worked out, so the five
-draws cover at most 250 window runs and an unknown number of distinct
-windows. No violation was found, so nothing in the flow was changed for DRC.
+overlap, and which windows they shared was not worked out, so five draws
+on one GDS cover 250 window runs and an unknown number of distinct windows.
+No violation was found in any of the ten draws, so nothing in the flow was
+changed for DRC.
 
 Not checked here: the abstract and timing views at an SoC top, and whether
 an ECO can in fact be routed to the spare cells in metal only.

@@ -134,6 +134,28 @@ recorded sign-off run.
      - 0
      - 5,766.6
      - ``runs/07_closure.rst``
+   * - 12
+     - ``e21c55a``
+     - DRC of run 11's GDS, which is also the release GDS, seeds 1 to 4
+       (each PASS)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``runs/07_closure.rst``
+   * - 13
+     - ``f435f9c``
+     - release 1.0: ``make signoff`` from a clean clone with
+       ``--release`` (SIGNOFF PASS)
+     - +28.7
+     - 0
+     - +34.8 / +16.1
+     - 0
+     - 0
+     - 5,766.6
+     - ``runs/08_release.rst``
 
 ``runs/04_checks_seen_to_fail.rst`` records how each of the project's own
 checks was seen to fail on a damaged input, and
