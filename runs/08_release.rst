@@ -41,7 +41,11 @@ Slack by mode and corner
 ------------------------
 
 Worst slack in ps, with extracted parasitics, 5% OCV, 28 ps of setup and
-8 ps of hold uncertainty:
+8 ps of hold uncertainty. Each figure is the report's
+``setup_slack_MODE_CORNER_ns`` or ``hold_slack_MODE_CORNER_ns``. The setup
+figure is the worse of two items of the ``slack`` check: ``setup/MODE/CORNER``
+(paths that end at registers and clock-gate enables) and
+``output_setup/MODE/CORNER`` (paths that end at output ports):
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +60,7 @@ Worst slack in ps, with extracted parasitics, 5% OCV, 28 ps of setup and
      - +34.8
    * - func
      - TT
-     - +254.6
+     - +240.9
      - +23.6
    * - func
      - FF
@@ -64,16 +68,24 @@ Worst slack in ps, with extracted parasitics, 5% OCV, 28 ps of setup and
      - +16.1
    * - shift
      - SS
-     - +4,636.5
+     - +4,521.2
      - +34.8
    * - shift
      - TT
-     - +4,744.1
+     - +4,676.2
      - +23.6
    * - shift
      - FF
-     - +4,806.0
+     - +4,761.8
      - +16.1
+
+At commit ``5311fac`` this table gave the ``setup/MODE/CORNER`` items
+alone: +254.6 ps for func at TT and +4,636.5, +4,744.1 and +4,806.0 ps for
+shift at SS, TT and FF. The ``output_setup`` items are worse there. In shift
+mode the worst path is ``u_packer.ready`` to the ``smp_ready`` port, and in
+func mode at TT it is ``u_drain.llr_valid`` to the ``llr_valid`` port. The
+figures above are the report's. A clean rebuild of ``5311fac`` gave the
+same figures.
 
 Goals
 -----
