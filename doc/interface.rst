@@ -179,6 +179,24 @@ raise it before ``llr_valid``. A segment is sent as 512 beats in column order,
 column 0 with ``llr_first`` and column 511 with ``llr_last``. With
 ``llr_ready`` held high the drain sends one beat per cycle.
 
+Each LLR in ``llr_data`` is a 6-bit two's complement value, positive when
+bit 0 is the more likely value. Its range depends on the release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - LLR range
+   * - 1.0
+     - -32 to +31
+   * - 1.1
+     - -31 to +31
+
+The decoder converts each LLR to 6-bit sign and magnitude at its input, and
+a magnitude of 32 has no code there. Release 1.1 therefore sends -31 for
+every LLR that release 1.0 sends as -32. You read the port as two's
+complement in both releases, and every other value is the same in both.
+
 Register port
 -------------
 

@@ -47,9 +47,15 @@ Number formats
    * - Tap ``h0`` to ``h2``, ``g0`` to ``g2``
      - 8-bit two's complement
      - -128 to 127
-   * - Prior ``La``, extrinsic, output LLR
+   * - Prior ``La``, extrinsic
      - 6-bit two's complement
      - -32 to 31
+   * - Output LLR, release 1.0
+     - 6-bit two's complement
+     - -32 to 31
+   * - Output LLR, release 1.1
+     - 6-bit two's complement
+     - -31 to 31
    * - Branch metric ``BM``
      - 6-bit unsigned
      - 0 to 63
@@ -150,11 +156,16 @@ in the subtraction, so the result equals the exact integer LLR.
    * - Extrinsic
      - ``E = LLR - La``, then ``trunc(3*E / 4)`` rounded toward zero, then saturated to -32 to 31
    * - Output LLR
-     - ``LLR`` saturated to -32 to 31
+     - ``LLR`` saturated to -32 to 31 (release 1.0) or to -31 to 31 (release 1.1)
 
 For example, ``E = -5`` gives ``3*E = -15`` and ``-15 / 4`` rounds toward zero
 to -3. In hardware, add 3 to a negative ``3*E`` before an arithmetic shift
 right by two.
+
+Release 1.1 sends -31 for every output LLR of -32 or below, because the
+decoder takes each LLR as 6-bit sign and magnitude, which has no code for a
+magnitude of 32. Extrinsics keep the range -32 to 31, so every pass and every
+output LLR above -32 is the same in both releases.
 
 Row pass
 --------

@@ -60,6 +60,7 @@ def main():
     parser = argparse.ArgumentParser(description="Check that the control outputs are known after reset")
     parser.add_argument("--netlist", help="simulate this netlist with the cell models instead of the RTL")
     parser.add_argument("--bench", default="tests/xcheck/xcheck_tb.sv")
+    parser.add_argument("--design", default="design.json", help="design description that lists the RTL")
     parser.add_argument("--work", default="build/checks/xcheck")
     parser.add_argument("--cell-models", default=None, help="folder of the ASAP7 cell models")
     args = parser.parse_args()
@@ -82,7 +83,7 @@ def main():
             design = [os.path.join(model_dir, name) for name in MODEL_FILES] + macro_models + [copy]
             say("design: %s on the cell models" % args.netlist)
         else:
-            with open("design.json") as handle:
+            with open(args.design) as handle:
                 sources = json.load(handle)["files"]
             design = [os.path.join(ROOT, path) for path in sources] + macro_models
             design.append(os.path.join(ROOT, "sim/icg_cell.v"))
