@@ -17,6 +17,25 @@ export BUILD_DIR := $(BUILD)
 export NETLIST
 export THREADS
 
+# Release 1.1: the LLR port narrowed to -31 to +31 by a metal-only ECO on the
+# spare cells of release 1.0. The patch goes on a copy of the sources, and the
+# ECO script edits 1.0's final routed database.
+ECO := llr31
+ECO_DIR := build/eco/$(ECO)
+ECO_TREE := $(ECO_DIR)/tree
+ECO_BUILD := $(ECO_DIR)/flow
+ECO_STAMPS := $(ECO_DIR)/stamps
+ECO_PATCH := eco/$(ECO)/$(ECO).patch
+ECO_COPIED := design.json rtl model tests tb sim
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_CONFIG := signoff/$(DESIGN)_eco1.toml
+ECO_NETLIST := $(ECO_BUILD)/synth/$(DESIGN).synth.v
+ECO_RTL = $(addprefix $(ECO_TREE)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_TREE)/design.json"))["files"]))'))
+ECO_FINAL_DIR := $(ECO_BUILD)/final
+ECO_VIEWS_MANIFEST := $(ECO_BUILD)/views/$(DESIGN).manifest
+ECO_SIGNOFF_OUT := build/signoff/$(DESIGN)_eco1
+ECO_PLAN := $(ECO_BUILD)/plan.tcl
+
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
@@ -125,27 +144,35 @@ VIEW_FILES := $(DESIGN).odb $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).ph
               $(foreach mode,$(VIEW_MODES),$(DESIGN).$(mode).sdc) \
               $(foreach stage,$(VIEW_STAGES),vt_mix.$(stage).rpt leakage.$(stage).rpt)
 VIEWS_MANIFEST := $(VIEWS_DIR)/$(DESIGN).manifest
-views: $(VIEWS_MANIFEST)
-$(VIEWS_MANIFEST): $(addprefix $(BUILD)/,$(addsuffix .odb,$(VIEW_STAGES))) $(FINAL_DIR)/$(DESIGN).gds \
-                   flow/views.tcl scripts/views_manifest.py scripts/vt_mix.tcl scripts/leakage.tcl \
-                   scripts/read_design.tcl $(FLOW_COMMON) $(foreach mode,$(VIEW_MODES),constraints/$(DESIGN).$(mode).sdc)
-	@echo "== views"
-	@rm -rf $(VIEWS_DIR) $(VIEWS_WORK) && mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
-	cp $(BUILD)/15_final.odb $(VIEWS_DIR)/$(DESIGN).odb
-	cp $(FINAL_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).gds
+VIEW_INPUTS := flow/views.tcl scripts/views_manifest.py scripts/vt_mix.tcl scripts/leakage.tcl \
+               scripts/read_design.tcl $(FLOW_COMMON) $(foreach mode,$(VIEW_MODES),constraints/$(DESIGN).$(mode).sdc)
+
+# Views of a build folder (1), with the database before recovery from (2)
+define write_views
+	@echo "== views of $(1)"
+	@rm -rf $(1)/views $(1)/views_work && mkdir -p $(1)/views $(1)/views_work
+	cp $(1)/15_final.odb $(1)/views/$(DESIGN).odb
+	cp $(1)/final/$(DESIGN).gds $(1)/views/$(DESIGN).gds
 	@for view in layout $(VIEW_MODES) $(VIEW_CORNERS); do \
 	  echo "view $$view"; \
-	  VIEW=$$view $(PNR_RUN) flow/views.tcl > $(VIEWS_WORK)/$$view.log 2>&1 || { tail -20 $(VIEWS_WORK)/$$view.log; exit 1; }; \
+	  BUILD_DIR=$(1) VIEW=$$view $(PNR_RUN) flow/views.tcl > $(1)/views_work/$$view.log 2>&1 || { tail -20 $(1)/views_work/$$view.log; exit 1; }; \
 	done
 	@for stage in $(VIEW_STAGES); do \
-	  echo "Vt mix and leakage of $$stage"; \
-	  VT_INPUT=$(BUILD)/$$stage.odb $(PNR_RUN) scripts/vt_mix.tcl > $(VIEWS_WORK)/vt_mix.$$stage.log 2>&1 || { tail -20 $(VIEWS_WORK)/vt_mix.$$stage.log; exit 1; }; \
-	  grep -E '$(REPORT_LINES)' $(VIEWS_WORK)/vt_mix.$$stage.log > $(VIEWS_DIR)/vt_mix.$$stage.rpt || exit 1; \
-	  LEAKAGE_INPUT=$(BUILD)/$$stage.odb $(PNR_RUN) scripts/leakage.tcl > $(VIEWS_WORK)/leakage.$$stage.log 2>&1 || { tail -20 $(VIEWS_WORK)/leakage.$$stage.log; exit 1; }; \
-	  grep -E '$(REPORT_LINES)' $(VIEWS_WORK)/leakage.$$stage.log > $(VIEWS_DIR)/leakage.$$stage.rpt || exit 1; \
+	  database=$(1)/$$stage.odb; \
+	  if [ $$stage = 13_droute ]; then database=$(2); fi; \
+	  echo "Vt mix and leakage of $$database"; \
+	  VT_INPUT=$$database $(PNR_RUN) scripts/vt_mix.tcl > $(1)/views_work/vt_mix.$$stage.log 2>&1 || { tail -20 $(1)/views_work/vt_mix.$$stage.log; exit 1; }; \
+	  grep -E '$(REPORT_LINES)' $(1)/views_work/vt_mix.$$stage.log > $(1)/views/vt_mix.$$stage.rpt || exit 1; \
+	  LEAKAGE_INPUT=$$database $(PNR_RUN) scripts/leakage.tcl > $(1)/views_work/leakage.$$stage.log 2>&1 || { tail -20 $(1)/views_work/leakage.$$stage.log; exit 1; }; \
+	  grep -E '$(REPORT_LINES)' $(1)/views_work/leakage.$$stage.log > $(1)/views/leakage.$$stage.rpt || exit 1; \
 	done
-	$(PYTHON) scripts/views_manifest.py $(VIEWS_DIR) $(VIEW_FILES) --output $@
-	@cat $(VIEWS_DIR)/leakage.15_final.rpt
+	$(PYTHON) scripts/views_manifest.py $(1)/views $(VIEW_FILES) --output $(1)/views/$(DESIGN).manifest
+	@cat $(1)/views/leakage.15_final.rpt
+endef
+
+views: $(VIEWS_MANIFEST) $(ECO_VIEWS_MANIFEST)
+$(VIEWS_MANIFEST): $(addprefix $(BUILD)/,$(addsuffix .odb,$(VIEW_STAGES))) $(FINAL_DIR)/$(DESIGN).gds $(VIEW_INPUTS)
+	$(call write_views,$(BUILD),$(BUILD)/13_droute.odb)
 
 # Clock figures and routed timing of a stage (STAGE, PARASITICS)
 clock-report: $(BUILD)/15_final.odb
@@ -156,11 +183,15 @@ timing-routed: $(BUILD)/15_final.odb
 	  MODE=$$mode CORNER=$$corner $(PNR_RUN) scripts/timing_summary.tcl 2>&1 | grep '^timing'; \
 	done; done
 
-# Sign-off of the routed design
+# Sign-off of release 1.0 and of the ECO of release 1.1, each followed by the
+# project's own checks. Every step runs, and the target fails if any failed.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
-signoff: $(FINAL_DIR)/$(DESIGN).gds views
-	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
-	$(MAKE) --no-print-directory signoff-scripts
+signoff: $(FINAL_DIR)/$(DESIGN).gds $(VIEWS_MANIFEST) $(ECO_FINAL_DIR)/$(DESIGN).gds $(ECO_NETLIST) $(ECO_VIEWS_MANIFEST)
+	@status=0; \
+	  $(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	  $(MAKE) --no-print-directory signoff-scripts || status=1; \
+	  $(MAKE) --no-print-directory eco-signoff || status=1; \
+	  exit $$status
 
 # The project's own checks of the routed design, beside sign-off
 signoff-scripts: $(BUILD)/15_final.odb
@@ -263,3 +294,111 @@ HOLD_DB ?= $(BUILD)/15_final.odb
 hold-report: $(HOLD_DB)
 	@mkdir -p $(CHECKS)
 	HOLD_INPUT=$(HOLD_DB) $(PNR_RUN) scripts/hold_buffers.tcl 2>&1 | tee $(CHECKS)/hold_buffers.log | grep -E '^(kind|scan|data|macro|port|total|PASS|FAIL|Error)'
+
+.PHONY: eco-tree eco-candidates eco-count eco-image eco-synth eco eco-final eco-gds eco-views eco-bench eco-plan eco-check eco-signoff eco-signoff-scripts
+
+# Patched copy of the sources, redone when the patch or a copied file changes
+eco-tree: $(ECO_DESIGN)
+$(ECO_STAMPS)/tree: $(ECO_PATCH) scripts/eco_design.py $$(shell find $(ECO_COPIED) -type f) FORCE
+	@mkdir -p $(ECO_STAMPS)
+	@$(HASH) $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "eco tree: inputs changed"; fi
+$(ECO_DESIGN): $(ECO_STAMPS)/tree
+	@echo "== eco tree"
+	@rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
+	cp -r $(ECO_COPIED) $(ECO_TREE)/
+	patch -p1 --no-backup-if-mismatch -d $(ECO_TREE) < $(ECO_PATCH)
+	$(PYTHON) scripts/eco_design.py $(ECO_TREE) --output $@
+
+# Inputs of each ECO stage, hashed into a stamp as those of the layout stages
+# are, so that a stage is redone when the content of its inputs changes
+eco_inputs_synth := $(ECO_DESIGN) $(ECO_STAMPS)/tree tools/synth.tcl $(SETTINGS)
+eco_inputs_plan := $(BUILD)/15_final.odb $(FINAL_DIR)/$(DESIGN).v eco/$(ECO)/plan.py flow/settings.tcl
+eco_inputs_fill := $(BUILD)/15_final.odb $(ECO_PLAN) eco/$(ECO)/eco.tcl $(FLOW_COMMON)
+eco_inputs_final := $(ECO_BUILD)/14_fill.odb flow/final.tcl $(FLOW_COMMON)
+eco_inputs_gds := $(ECO_BUILD)/15_final.odb flow/stream_gds.py flow/settings.tcl
+$(addprefix $(ECO_STAMPS)/,synth plan fill final gds): $(ECO_STAMPS)/%: $$(filter-out $(FINAL_DIR)/$(DESIGN).v,$$(eco_inputs_$$*)) FORCE
+	@mkdir -p $(ECO_STAMPS)
+	@$(HASH) $(eco_inputs_$*) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "eco $*: inputs changed"; fi
+
+# Synthesis of the patched RTL, for sign-off's equivalence check
+eco-synth: $(ECO_NETLIST)
+$(ECO_NETLIST): $(ECO_STAMPS)/synth
+	@mkdir -p $(ECO_BUILD)/synth
+	@echo "== eco synthesis"
+	@$(SYNTH_RUN) $(ECO_BUILD)/synth $(ECO_RTL) > $(ECO_BUILD)/synth/synth.log 2>&1 || (tail -20 $(ECO_BUILD)/synth/synth.log; exit 1)
+	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(ECO_BUILD)/synth/synth.log
+
+# Sign-off's bench on the patched copy
+eco-bench: $(ECO_DESIGN)
+	$(SIGNOFF_RUN) $(ECO_CONFIG) --only lock,design,bench --out build/signoff_eco1_bench
+
+# Candidate places of the clamp: slack of the lanes' and the drain's output
+# registers in release 1.0, and the spare groups in reach of each
+eco-candidates: $(BUILD)/15_final.odb
+	@mkdir -p $(ECO_BUILD)
+	@for corner in SS FF; do \
+	  CORNER=$$corner ECO_START=$(BUILD)/15_final.odb ECO_SPEF=$(BUILD)/spef/$(DESIGN).spef \
+	    $(PNR_RUN) eco/$(ECO)/candidates.tcl 2>&1 | grep -E '^(candidate|Error)'; \
+	done | tee $(ECO_BUILD)/candidates.log
+
+# Connection plan of the clamp, derived from release 1.0's final netlist
+eco-plan: $(ECO_PLAN)
+$(ECO_PLAN): $(ECO_STAMPS)/plan
+	@mkdir -p $(ECO_BUILD)
+	$(PYTHON) eco/$(ECO)/plan.py $(FINAL_DIR)/$(DESIGN).v --liberty $(SLOW_LIBERTY) --plan $@ | tee $(ECO_BUILD)/plan.log
+
+# The ECO on release 1.0's final database, then the final stage and the GDS from it
+eco: $(ECO_BUILD)/14_fill.odb
+$(ECO_BUILD)/14_fill.odb: $(ECO_STAMPS)/fill
+	@echo "== eco"
+	@export BUILD_DIR=$(ECO_BUILD) ECO_START=$(BUILD)/15_final.odb ECO_PLAN=$(ECO_PLAN); \
+	  $(call timed,$(PNR_RUN) eco/$(ECO)/eco.tcl > $(ECO_BUILD)/eco.log 2>&1,eco) || (tail -20 $(ECO_BUILD)/eco.log; exit 1)
+	@grep -E '^(lane|spare|before|after|cells|wire)' $(ECO_BUILD)/eco.log
+
+# Final stage and GDS of the ECO, with the final stage script of release 1.0
+eco-final: $(ECO_BUILD)/15_final.odb
+$(ECO_BUILD)/15_final.odb: $(ECO_STAMPS)/final
+	@echo "== eco final"
+	@export BUILD_DIR=$(ECO_BUILD); \
+	  $(call timed,$(PNR_RUN) flow/final.tcl > $(ECO_BUILD)/15_final.log 2>&1,eco-final) || (tail -20 $(ECO_BUILD)/15_final.log; exit 1)
+
+eco-gds: $(ECO_FINAL_DIR)/$(DESIGN).gds
+$(ECO_FINAL_DIR)/$(DESIGN).gds: $(ECO_STAMPS)/gds
+	@echo "== eco gds"
+	@$(call timed,GDS_DEF=$(ECO_FINAL_DIR)/$(DESIGN).def GDS_OUT=$@ $(GDS_ENV) $(GDS_RUN) flow/stream_gds.py > $(ECO_BUILD)/gds.log 2>&1,eco-gds) || (tail -20 $(ECO_BUILD)/gds.log; exit 1)
+	@tail -3 $(ECO_BUILD)/gds.log
+
+# Hand-off views of release 1.1
+eco-views: $(ECO_VIEWS_MANIFEST)
+$(ECO_VIEWS_MANIFEST): $(ECO_BUILD)/15_final.odb $(ECO_FINAL_DIR)/$(DESIGN).gds $(BUILD)/13_droute.odb $(VIEW_INPUTS)
+	$(call write_views,$(ECO_BUILD),$(BUILD)/13_droute.odb)
+
+# Picture of the ECO: only the wires of the nets on wired spare cells are drawn
+eco-image: $(ECO_FINAL_DIR)/$(DESIGN).eco.png
+$(ECO_FINAL_DIR)/$(DESIGN).eco.png: $(ECO_BUILD)/15_final.odb scripts/eco_image.tcl
+	IMAGE_DEF=$(ECO_FINAL_DIR)/$(DESIGN).def IMAGE_PNG=$(abspath $@) $(IMAGE_RUN) scripts/eco_image.tcl
+
+# Output LLRs of -32 in the cases: counted for release 1.0, none for release 1.1
+eco-count: $(ECO_DESIGN)
+	$(PYTHON) eco/$(ECO)/count_low.py tests/cases
+	$(PYTHON) eco/$(ECO)/count_low.py $(ECO_TREE)/tests/cases --none
+
+# Proof of each lane's patched output stage in the ECO's netlist
+eco-check: $(ECO_BUILD)/15_final.odb
+	$(PYTHON) eco/$(ECO)/plan.py $(ECO_FINAL_DIR)/$(DESIGN).v --liberty $(SLOW_LIBERTY) --check
+
+# Sign-off of the ECO, and the project's own checks of its routed design
+eco-signoff: $(ECO_FINAL_DIR)/$(DESIGN).gds $(ECO_NETLIST) eco-views
+	$(SIGNOFF_RUN) $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT)
+	$(MAKE) --no-print-directory eco-signoff-scripts
+
+eco-signoff-scripts: $(ECO_BUILD)/15_final.odb $(ECO_NETLIST)
+	$(MAKE) --no-print-directory eco-check
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v CHECKS=$(ECO_DIR)/checks
+	$(PYTHON) scripts/xcheck.py --design $(ECO_DESIGN) --work $(ECO_DIR)/checks/xcheck
+	$(PYTHON) scripts/xcheck.py --netlist $(ECO_NETLIST) --work $(ECO_DIR)/checks/xcheck_netlist
+	$(MAKE) --no-print-directory vt-mix leakage CHECK_DB=$(ECO_BUILD)/15_final.odb CHECKS=$(ECO_DIR)/checks
+	$(MAKE) --no-print-directory hold-report HOLD_DB=$(ECO_BUILD)/15_final.odb CHECKS=$(ECO_DIR)/checks
+	BUILD_DIR=$(ECO_BUILD) STAGE=15_final PARASITICS=spef $(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(ECO_BUILD)/clock_report.log | grep -E '^(insertion|port skew|sram|clock pin|hold)'
