@@ -295,7 +295,7 @@ hold-report: $(HOLD_DB)
 	@mkdir -p $(CHECKS)
 	HOLD_INPUT=$(HOLD_DB) $(PNR_RUN) scripts/hold_buffers.tcl 2>&1 | tee $(CHECKS)/hold_buffers.log | grep -E '^(kind|scan|data|macro|port|total|PASS|FAIL|Error)'
 
-.PHONY: eco-tree eco-candidates eco-count eco-image eco-synth eco eco-final eco-gds eco-views eco-bench eco-plan eco-check eco-signoff eco-signoff-scripts
+.PHONY: drc-windows eco-tree eco-candidates eco-count eco-image eco-synth eco eco-final eco-gds eco-views eco-bench eco-plan eco-check eco-signoff eco-signoff-scripts
 
 # Patched copy of the sources, redone when the patch or a copied file changes
 eco-tree: $(ECO_DESIGN)
@@ -384,6 +384,13 @@ $(ECO_FINAL_DIR)/$(DESIGN).eco.png: $(ECO_BUILD)/15_final.odb scripts/eco_image.
 eco-count: $(ECO_DESIGN)
 	$(PYTHON) eco/$(ECO)/count_low.py tests/cases
 	$(PYTHON) eco/$(ECO)/count_low.py $(ECO_TREE)/tests/cases --none
+
+# Windows of the die that the DRC deck ran on in sign-off runs (DRC_RUNS, their
+# output folders), and the windows in which the ECO changed any net's routing
+DRC_RUNS ?= $(ECO_SIGNOFF_OUT)
+drc-windows:
+	$(PYTHON) scripts/drc_windows.py $(DRC_RUNS) --changed $(FINAL_DIR)/$(DESIGN).def $(ECO_FINAL_DIR)/$(DESIGN).def \
+	  --json $(ECO_DIR)/drc_windows.json $(DRC_WINDOWS_FLAGS)
 
 # Proof of each lane's patched output stage in the ECO's netlist
 eco-check: $(ECO_BUILD)/15_final.odb

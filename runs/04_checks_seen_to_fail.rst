@@ -68,6 +68,27 @@ copies were not kept. The table gives the damage and what the check printed.
        copy, and six more damaged copies
      - Every copy failed, as ``runs/06_surviving_mutants.rst`` lists
 
+   * - ECO bench (``make eco-bench``), release 1.1
+     - The patched bench and cases on release 1.0's RTL (a copy of the
+       ECO's design description listing ``rtl/``)
+     - All 12 runs fail, for example ``ERROR llr_data of iters 0 column 0
+       track 3 is -32, below the port's minimum of -31`` and ``BENCH FAIL:
+       40 errors in run iters``
+   * - Count of LLRs of -32 (``eco/llr31/count_low.py --none``)
+     - Release 1.0's cases
+     - ``FAIL: 16694 LLRs of -32 in tests/cases``
+   * - Proof of the lanes' output stage (``make eco-check``)
+     - Release 1.0's final netlist
+     - ``FAIL lane 0: ext_value[0] differs from release 1.1 on 129120 of
+       524288 patterns``, and the same in lanes 1 to 3
+   * - DRC window union (``scripts/drc_windows.py``)
+     - A run folder whose report lacks the note on the windows drawn; a
+       folder in which one window's clip was copied over another; the
+       same DEF given twice to ``--changed``; ``--complete`` on one run
+     - ``the drc check has no note on how many windows the deck ran``,
+       ``windows 3 and 8 both map to (7,4)``, ``the two DEF files route
+       every net alike``, ``197 of 247 windows are unchecked``
+
 The four-state check also failed once on the real synthesized netlist, when
 the core reset was released before the register domain's. That led to the
 power-up rule in ``doc/interface.rst``, and the check now follows it.
