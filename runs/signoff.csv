@@ -14,3 +14,18 @@ galingale_det,setup_slack_ns,0.02867
 galingale_det,synth_cells,30107
 galingale_det,timed_endpoints,35956
 galingale_det,wire_length_um,220236
+galingale_det_eco1,bench_segment_cycles,7045
+galingale_det_eco1,cell_area_um2,5766.62
+galingale_det_eco1,core_area_um2,22006.4
+galingale_det_eco1,die_area_um2,23326
+galingale_det_eco1,die_aspect_ratio,1.40042
+galingale_det_eco1,excepted_endpoints,1038
+galingale_det_eco1,exceptions,20
+galingale_det_eco1,hold_slack_ns,0.016097
+galingale_det_eco1,max_delays_ns,14.941
+galingale_det_eco1,period_ns,0.941
+galingale_det_eco1,power_mw,85.9982
+galingale_det_eco1,setup_slack_ns,0.028668
+galingale_det_eco1,synth_cells,30053
+galingale_det_eco1,timed_endpoints,35956
+galingale_det_eco1,wire_length_um,220823
