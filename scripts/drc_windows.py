@@ -241,8 +241,9 @@ def read_run(folder, seed, cut_only):
 POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
 
 
-def read_def_nets(path):
-    units, nets, name, text, inside = None, {}, None, [], False
+def read_def_section(path, section):
+    # The distance units of a DEF and the lines of one of its sections
+    units, lines, inside = None, [], False
     try:
         handle = open(path)
     except OSError as error:
@@ -251,22 +252,27 @@ def read_def_nets(path):
         for line in handle:
             if units is None and line.startswith("UNITS DISTANCE MICRONS"):
                 units = int(line.split()[3])
-            if line.startswith("NETS "):
+            if line.startswith(section + " "):
                 inside = True
-                continue
-            if line.startswith("END NETS"):
+            elif line.startswith("END " + section):
                 break
-            if not inside:
-                continue
-            stripped = line.strip()
-            if stripped.startswith("- "):
-                name, text = stripped.split()[1], []
-            text.append(stripped)
-            if stripped.endswith(";") and name is not None:
-                nets[name] = " ".join(text)
-                name = None
-    if units is None or not nets:
-        raise Failure(f"{path}: no UNITS or no NETS section")
+            elif inside:
+                lines.append(line.strip())
+    if units is None or not lines:
+        raise Failure(f"{path}: no UNITS or no {section} section")
+    return units, lines
+
+
+def read_def_nets(path):
+    units, lines = read_def_section(path, "NETS")
+    nets, name, text = {}, None, []
+    for stripped in lines:
+        if stripped.startswith("- "):
+            name, text = stripped.split()[1], []
+        text.append(stripped)
+        if stripped.endswith(";") and name is not None:
+            nets[name] = " ".join(text)
+            name = None
     return units, nets
 
 
@@ -309,6 +315,27 @@ def changed_cells(old_path, new_path, grid):
                         for row in range(min(first[1], last[1]), max(first[1], last[1]) + 1):
                             cells.setdefault((column, row), set()).add(name)
     return names, cells
+
+
+# Standard cells of each window in a DEF, taps, fill and decap cells aside
+
+COMPONENT = re.compile(r"^- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)")
+PHYSICAL = ("FILL", "TAP", "DECAP")
+
+
+def cells_per_window(path, grid):
+    units, lines = read_def_section(path, "COMPONENTS")
+    counts = np.zeros((grid["columns"], grid["rows"]), dtype=int)
+    (left, bottom), (pitch_x, pitch_y) = grid["origin"], grid["pitch"]
+    for line in lines:
+        match = COMPONENT.match(line)
+        if match and not any(word in match.group(2) for word in PHYSICAL):
+            column = min(grid["columns"] - 1, max(0, math.floor((int(match.group(3)) / units - left) / pitch_x)))
+            row = min(grid["rows"] - 1, max(0, math.floor((int(match.group(4)) / units - bottom) / pitch_y)))
+            counts[column, row] += 1
+    if not counts.any():
+        raise Failure(f"{path}: no placed standard cell")
+    return counts
 
 
 def print_map(grid, counts):
@@ -420,6 +447,15 @@ def main():
                 say(f"  {cell_name(cell):8s} checked by {counts[cell]} runs, {len(cells[cell])} changed nets")
             if not names:
                 raise Failure("the two DEF files route every net alike, so they name no change")
+
+            # Which windows stay unchecked, by the standard cells they hold
+            cells = cells_per_window(args.changed[1], grid)
+            say("")
+            say("windows by standard cells held (taps, fill and decap aside), in the new DEF")
+            for low, high in ((0, 0), (1, 99), (100, None)):
+                chosen = (cells >= low) & (cells <= high if high is not None else True)
+                label = f"{low} to {high}" if high not in (None, low) else (f"{low}" if high == low else f"{low} or more")
+                say(f"  {label:12s} {int(chosen.sum()):4d} windows, {int((chosen & (counts > 0)).sum()):4d} checked")
 
         if args.json:
             result = {
