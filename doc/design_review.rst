@@ -153,3 +153,96 @@ run named below passed in both.
      - The workload's ``segment_cycles`` figure in sign-off, and the
        first-synthesis run record of both cell counts.
      - 7,045 cycles; run 1 records both cell counts.
+
+Release 1.1: the LLR port ECO
+-----------------------------
+
+The plan's section on release 1.1 (the LLR port narrowed to -31 to +31 by a
+metal-only ECO) was read by one reviewer who had no part in it, with the
+requirements, the plan and sign-off's description of its frozen,
+equivalence and RTL checks. Each fault below was shown with a failing case,
+and the plan was fixed for each. Run 14 is the whole sign-off of the ECO
+configuration (``signoff/galingale_det_eco1.toml``), and its record is
+``runs/09_eco_llr31.rst``. Run 16 is the release run of both releases
+(``runs/10_release_1_1.rst``), in which every sign-off check and project
+check named below passed again with the same figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 24 20 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - E1
+     - A clamp after the posterior/extrinsic select lengthens the extrinsic
+       path in every pass: in a row pass timing still sees ``llr`` through
+       scale, round, saturate, select and three x1 spare levels into
+       ``ext_value[0]``.
+     - medium
+     - Detect -32 on the posterior branch ahead of the select, AND it with
+       ``final_pass``, and join bit 0 through one gate at the end. In the
+       netlist the join is the A term of bit 0's AO331: A1 takes a plain
+       final pass, A2 and A3 take ``P0 | low``. The extrinsic (B) and high
+       saturation (C) pins keep their nets.
+     - Sign-off slack per mode and corner before and after the ECO, and the
+       lanes' own paths, in the ECO's run record.
+     - Run 14: setup at SS +28.7 ps before and after; the lanes' worst
+       setup at SS (router) +23.1 to +58.9 ps after, against +26.1 to
+       +65.1 ps before. The extrinsic path gains no gate level; lane 3 lost
+       3.0 ps on bit 1 from the added load on shared posterior nets.
+   * - E2
+     - A clamp justified by the decoder's sign-magnitude input contradicts
+       a two's complement port: an LLR of -40 would leave as 6'b100001,
+       which sign-magnitude reads as -1.
+     - medium
+     - The port stays two's complement in -31 to +31. The decoder converts
+       at its input, where a magnitude of 32 has no code.
+     - ``doc/interface.rst``'s format and range for each release, and the
+       ECO bench against the patched model.
+     - Both releases' ranges are stated. The ECO bench passes its 12 runs
+       in run 14, and fails all 12 on release 1.0's RTL.
+   * - E3
+     - An OR at the flip-flop's D pin can bypass a reset or hold term
+       merged into the D logic: a core reset in the final pass with
+       ``ext_next`` = 6'b100000 gives 0 in the RTL and 6'b000001 in such a
+       netlist.
+     - medium
+     - The join is made ahead of any reset or hold term of the D input, in
+       the AO331's A term, so the next state equals the patched RTL's in
+       every cycle.
+     - Sign-off's ``equiv`` and ``rtl`` on the ECO's netlist; gate
+       simulation of the core-reset runs on the ECO's final netlist;
+       ``make eco-check``, which proves each lane's whole ``ext_value``
+       cone on all 524,288 patterns.
+     - Run 14: ``equiv`` and ``rtl`` prove 8,232 of 8,232 registers' next
+       states; ``core_reset_segment`` and ``core_reset_drain`` pass in gate
+       simulation of the final netlist; ``eco-check`` passes in all four
+       lanes.
+   * - E4
+     - The plan's scan rule left no room for the spare flip-flops: "only
+       the reset synchronizers stay off the chains", while the 29 spare
+       flip-flops are tied, unclocked and on no chain.
+     - low
+     - The plan states that spare flip-flops stay off the chains. The ECO
+       uses no spare flip-flop.
+     - The project's flow and scan checks and the scan shift simulation on
+       both builds.
+     - The flow check counts the 29 spare flip-flops apart (CI); scan shift
+       passes on 1.0 (run 13) and on the ECO (run 14's checks): 32 chains
+       shift exactly their length.
+   * - E5
+     - The drain alternative was undercounted: each clamp needs five to six
+       cells, and with one NAND2, NOR2 and INV a group no two clamps share
+       a group, so eight groups must be in reach of ``llr_data``.
+     - low
+     - The drain is an option only if eight groups lie in reach. Count
+       them before choosing.
+     - The ECO's run record: groups in reach of each candidate and the
+       reason for the choice (``make eco-candidates``).
+     - Two groups (``spare_10``, ``spare_14``) lie within 15 um of the
+       drain's ``llr_data`` flip-flops, so the clamp went into the four
+       lanes, each with one group in reach.

@@ -11,7 +11,12 @@ Every figure names the run it comes from. Runs are listed in
 ``runs/index.rst``. Run 13 is the release run of release 1.0
 (``doc/releases.rst``): ``make signoff`` from a clean clone of commit
 ``f435f9c`` with sign-off's release bars. It built the layout, the views and
-the project's own reports, and ended in SIGNOFF PASS.
+the project's own reports, and ended in SIGNOFF PASS. Release 1.1 is release
+1.0 with a metal-only ECO on the spare cells. Its release run is run 16
+(commit ``56c5c65``), in which both releases ended in SIGNOFF PASS. Figures
+below are release 1.0's (run 13) unless they name release 1.1. Release
+1.1's figures are in ``doc/releases.rst``, and its views are described in
+`Views of each release`_.
 
 Views
 -----
@@ -52,6 +57,50 @@ files go to ``build/flow/views_work/``.
      - Leakage by flavour at TT, before and after leakage recovery
    * - ``galingale_det.manifest``
      - Size and SHA-256 sum of every other file
+
+Views of each release
+~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` builds the views of both releases, each folder with its own
+manifest. Release 1.1 is release 1.0 with a metal-only ECO on the spare cells
+(``doc/releases.rst``), so some views are equal in both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.0, ``build/flow/views/``
+     - Release 1.1, ``build/eco/llr31/flow/views/``
+   * - ``galingale_det.lef``, ``galingale_det.func.sdc``,
+       ``galingale_det.shift.sdc``
+     - the same file in both releases
+     - the same file in both releases
+   * - ``galingale_det.gds``, ``galingale_det.odb``
+     - release 1.0's layout
+     - the ECO's layout: the same cells in the same places, 81 nets routed
+       again
+   * - ``galingale_det.v``, ``galingale_det.physical.v``
+     - release 1.0's netlist
+     - 27 spare cells wired into the four lanes' LLR units, and three pins
+       of one AO331 in each lane moved
+   * - Liberty at SS, TT and FF, SPEF at SS, TT and FF
+     - release 1.0's timing
+     - the ECO's timing. The Liberty files have the same pins and arcs as
+       release 1.0's, and compared number by number they differ by at most
+       0.99 (ps or fF) at SS, 0.20 at TT and 0.15 at FF
+   * - ``vt_mix.*.rpt``, ``leakage.*.rpt``
+     - before and after leakage recovery
+     - the same report before recovery (release 1.0's routed database); after
+       it, the ECO's database (Vt mix unchanged, 5.404 uW in standard
+       cells at TT)
+
+Take the views of one release together. The GDS, the netlists and the SPEF
+of one release do not match the other's. The abstract and the constraints
+are the same file in both, so an SoC floorplan built on release 1.0 stays
+valid.
+
+The manifests of release 1.1's views from two clean builds agree in every
+sum (``doc/releases.rst``).
 
 Taps and fillers (and decap cells, where a layout has them) are physical-only
 and are left out of ``galingale_det.v``. Tie cells and the spare cells have

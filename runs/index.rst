@@ -156,6 +156,39 @@ recorded sign-off run.
      - 0
      - 5,766.6
      - ``runs/08_release.rst``
+   * - 14
+     - ``e4d2f9d``
+     - release 1.1's ECO on release 1.0's final database, whole sign-off
+       of ``galingale_det_eco1``, figures recorded (SIGNOFF PASS)
+     - +28.7
+     - 0
+     - +34.8 / +16.1
+     - 0
+     - 0
+     - 5,766.6
+     - ``runs/09_eco_llr31.rst``
+   * - 15
+     - ``e4d2f9d``
+     - DRC of run 14's GDS, which is also release 1.1's, seeds 1 to
+       14 (each PASS)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``runs/09_eco_llr31.rst``
+   * - 16
+     - ``56c5c65``
+     - releases 1.0 and 1.1: ``make signoff`` from a clean clone with
+       ``--release`` (SIGNOFF PASS for both configurations)
+     - +28.7
+     - 0
+     - +34.8 / +16.1
+     - 0
+     - 0
+     - 5,766.6
+     - ``runs/10_release_1_1.rst``
 
 ``runs/04_checks_seen_to_fail.rst`` records how each of the project's own
 checks was seen to fail on a damaged input, and
