@@ -1,12 +1,4 @@
-# Modes, macros, scan and crossings of every build of Galingale-DET
-
-[[mode]]
-name = "func"
-sdc = ["constraints/galingale_det.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/galingale_det.shift.sdc"]
+# Macros, scan and crossings of every build of Galingale-DET
 
 # Own models: the kit's fakeram model ORs writes, and the other two ship none
 [[macro]]
