@@ -3,19 +3,51 @@
 include tools/tools.mk
 
 DESIGN := galingale_det
-BUILD := build/flow
+BASE_BUILD := build/flow
+BASE_FINAL_DIR := $(BASE_BUILD)/final
+BASE_SETTINGS := flow/settings.tcl constraints/$(DESIGN).func.sdc
+BASE_FLOW_COMMON := $(BASE_SETTINGS) flow/common.tcl
+
+# A speed grade (GRADE=g1250) runs the same stages in a folder of its own, on
+# release 1.1's patched sources, with its overlay on the flow's settings and its
+# functional constraints written from release 1.0's at the grade's period
+GRADE ?=
+GRADES := g1250
+ifeq ($(GRADE),)
+BUILD := $(BASE_BUILD)
+RTL := $(DESIGN_FILES)
+SYNTH_INPUTS := $(RTL)
+SETTINGS := $(BASE_SETTINGS)
+DESIGN_DESCRIPTION := design.json
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+EARLY_OUT := build/signoff_early
+BENCH_OUT := build/signoff_bench
+CHECKS := build/checks
+else
+GRADE_DIR := build/grades/$(GRADE)
+GRADE_SDC := $(GRADE_DIR)/constraints/$(DESIGN).func.sdc
+GRADE_DESIGN := $(GRADE_DIR)/design.json
+BUILD := $(GRADE_DIR)/flow
+RTL = $(ECO_RTL)
+SYNTH_INPUTS = $(ECO_DESIGN) $(ECO_STAMPS)/tree
+SETTINGS := flow/settings.tcl flow/grades/$(GRADE).tcl $(GRADE_SDC)
+DESIGN_DESCRIPTION := $(GRADE_DESIGN)
+SIGNOFF_CONFIG := signoff/$(DESIGN)_$(GRADE).toml
+SIGNOFF_OUT := build/signoff/$(DESIGN)_$(GRADE)
+EARLY_OUT := build/signoff_early_$(GRADE)
+BENCH_OUT := build/signoff_bench_$(GRADE)
+CHECKS := $(GRADE_DIR)/checks
+endif
 STAMPS := $(BUILD)/stamps
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN).synth.v
-RTL := $(DESIGN_FILES)
-SETTINGS := flow/settings.tcl constraints/$(DESIGN).func.sdc
 FLOW_COMMON := $(SETTINGS) flow/common.tcl
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-EARLY_OUT := build/signoff_early
 
 export BUILD_DIR := $(BUILD)
 export NETLIST
 export THREADS
+export GRADE
 
 # Release 1.1: the LLR port narrowed to -31 to +31 by a metal-only ECO on the
 # spare cells of release 1.0. The patch goes on a copy of the sources, and the
@@ -70,12 +102,15 @@ script_14_fill := flow/fill.tcl
 script_15_final := flow/final.tcl
 
 # Inputs of each stage: its script, the previous database and the common settings
-inputs_synth := $(RTL) tools/synth.tcl $(SETTINGS)
+inputs_synth := $(SYNTH_INPUTS) tools/synth.tcl $(SETTINGS)
 inputs_1_floorplan := $(script_1_floorplan) $(NETLIST) $(FLOW_COMMON)
 previous := 1_floorplan
 $(foreach stage,$(filter-out 1_floorplan,$(STAGES)),\
   $(eval inputs_$(stage) := $(script_$(stage)) $(BUILD)/$(previous).odb $(FLOW_COMMON))\
   $(eval previous := $(stage)))
+ifneq ($(GRADE),)
+inputs_3_pins += $(BASE_BUILD)/3_pins.def
+endif
 
 # A stamp holds the hash of a stage's inputs and is rewritten only when that changes,
 # so a stage is redone when the content of its inputs changes, not their dates
@@ -170,7 +205,12 @@ define write_views
 	@cat $(1)/views/leakage.15_final.rpt
 endef
 
+ifeq ($(GRADE),)
 views: $(VIEWS_MANIFEST) $(ECO_VIEWS_MANIFEST)
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory GRADE=$(grade) views &&) true
+else
+views: $(VIEWS_MANIFEST)
+endif
 $(VIEWS_MANIFEST): $(addprefix $(BUILD)/,$(addsuffix .odb,$(VIEW_STAGES))) $(FINAL_DIR)/$(DESIGN).gds $(VIEW_INPUTS)
 	$(call write_views,$(BUILD),$(BUILD)/13_droute.odb)
 
@@ -183,26 +223,44 @@ timing-routed: $(BUILD)/15_final.odb
 	  MODE=$$mode CORNER=$$corner $(PNR_RUN) scripts/timing_summary.tcl 2>&1 | grep '^timing'; \
 	done; done
 
-# Sign-off of release 1.0 and of the ECO of release 1.1, each followed by the
-# project's own checks. Every step runs, and the target fails if any failed.
-SIGNOFF_OUT := build/signoff/$(DESIGN)
+# Hold of the final layout in each mode at SS and FF, against the margin kept
+# for integration
+HOLD_MIN ?= 10
+hold-margin: $(BUILD)/15_final.odb
+	@status=0; for mode in func shift; do for corner in SS FF; do \
+	  HOLD_MIN=$(HOLD_MIN) MODE=$$mode CORNER=$$corner $(PNR_RUN) scripts/timing_summary.tcl > $(BUILD)/hold_margin.$$mode.$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL)|^Error' $(BUILD)/hold_margin.$$mode.$$corner.log || status=1; \
+	done; done; exit $$status
+
+# Sign-off of release 1.0, of the ECO of release 1.1 and of each grade, each
+# followed by the project's own checks. Every step runs, and the target fails if
+# any failed.
+ifeq ($(GRADE),)
 signoff: $(FINAL_DIR)/$(DESIGN).gds $(VIEWS_MANIFEST) $(ECO_FINAL_DIR)/$(DESIGN).gds $(ECO_NETLIST) $(ECO_VIEWS_MANIFEST)
 	@status=0; \
 	  $(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
 	  $(MAKE) --no-print-directory signoff-scripts || status=1; \
 	  $(MAKE) --no-print-directory eco-signoff || status=1; \
+	  for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade signoff || status=1; done; \
 	  exit $$status
+else
+signoff: $(FINAL_DIR)/$(DESIGN).gds $(VIEWS_MANIFEST) $(GRADE_DESIGN) base-final
+	@status=0; \
+	  $(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	  $(MAKE) --no-print-directory signoff-scripts || status=1; \
+	  exit $$status
+endif
 
 # The project's own checks of the routed design, beside sign-off
 signoff-scripts: $(BUILD)/15_final.odb
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v
-	$(MAKE) --no-print-directory xcheck xcheck-netlist
+	$(MAKE) --no-print-directory xcheck xcheck-netlist idle
 	$(MAKE) --no-print-directory vt-mix leakage CHECK_DB=$(BUILD)/15_final.odb
-	$(MAKE) --no-print-directory hold-report
+	$(MAKE) --no-print-directory hold-report hold-margin
 	STAGE=15_final PARASITICS=spef $(MAKE) --no-print-directory clock-report
 
 # Checks of the placed design
-CHECK_LINES := ^(PASS|FAIL|check|Error)
+CHECK_LINES := ^(PASS|FAIL|INFO|check|Error)
 check-floorplan: $(BUILD)/8_spares.odb
 	CHECK_STAGE=8_spares $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log | grep -E '$(CHECK_LINES)'
 
@@ -221,10 +279,15 @@ equiv: $(BUILD)/$(DESIGN).8_spares.v
 	@$(call timed,$(EQUIV_RUN) $(BUILD)/equiv $(BUILD)/$(DESIGN).8_spares.functional.v $(SYNTH_DIR)/stages "$(SLOW_LIBERTY)" $(RTL),equiv)
 
 # Sign-off's early checks of the constraints and taps on the placed design
-early: $(BUILD)/10_detail.odb
+early: $(BUILD)/10_detail.odb $(DESIGN_DESCRIPTION)
 	$(EARLY_RUN) $(BUILD)/10_detail.def --out $(EARLY_OUT) $(SIGNOFF_CONFIG)
 
 # Timing at the slow and fast corners, with ideal clocks
+# Setup misses of a stage (STAGE) by path class
+STAGE ?= 10_detail
+path-classes: $(BUILD)/$(STAGE).odb
+	STAGE=$(STAGE) $(PNR_RUN) scripts/path_classes.tcl 2>&1 | tee $(BUILD)/path_classes.$(STAGE).log | grep -E '^$(STAGE)|^Error'
+
 timing: $(BUILD)/10_detail.odb
 	CORNER=SS STAGE=10_detail $(PNR_RUN) flow/report.tcl > $(BUILD)/timing_SS.log 2>&1
 	CORNER=FF STAGE=10_detail $(PNR_RUN) flow/report.tcl > $(BUILD)/timing_FF.log 2>&1
@@ -242,8 +305,29 @@ $(FINAL_DIR)/$(DESIGN).png: $(BUILD)/15_final.odb scripts/layout_image.tcl
 clean:
 	rm -rf $(BUILD)
 
+# A grade's constraints and design description, and the targets of a grade
+# called from the top (make g1250-route, make g1250-signoff)
+.PHONY: constraints base-final
+ifneq ($(GRADE),)
+constraints: $(GRADE_SDC) $(GRADE_DESIGN)
+$(GRADE_SDC): $(BASE_SETTINGS) flow/grades/$(GRADE).tcl scripts/grade_sdc.tcl
+	$(TCLSH) scripts/grade_sdc.tcl
+$(GRADE_DESIGN): $(ECO_DESIGN) $(GRADE_SDC) flow/settings.tcl flow/grades/$(GRADE).tcl scripts/grade_design.py
+	$(PYTHON) scripts/grade_design.py $(ECO_DESIGN) --grade $(GRADE) --output $@
+
+# Release 1.0's pins, which the grade takes, and its final layout, which the
+# grade's sign-off holds the outline and pins to
+$(BASE_BUILD)/3_pins.def: FORCE
+	@$(MAKE) --no-print-directory GRADE= $(BASE_BUILD)/3_pins.odb
+
+base-final:
+	$(MAKE) --no-print-directory GRADE= $(BASE_BUILD)/15_final.odb
+endif
+$(foreach grade,$(GRADES),$(grade)-%): FORCE
+	$(MAKE) --no-print-directory GRADE=$(firstword $(subst -, ,$@)) $(patsubst $(firstword $(subst -, ,$@))-%,%,$@)
+
 # Functional checks
-.PHONY: model-test lane-test lanes3 idle bench ci
+.PHONY: model-test lane-test lanes3 idle bench bench-runs ci path-classes
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -254,32 +338,40 @@ lane-test:
 lanes3:
 	SIM_TOP=galingale_tb SIM_BUILD=$(SIM_BUILD) SIM_RUN=$(SIM_RUN) tests/lanes3/run.sh
 
+ifeq ($(GRADE),)
 idle:
 	SIM_BUILD=$(SIM_BUILD) SIM_RUN=$(SIM_RUN) tests/idle/run.sh
+else
+idle: $(ECO_DESIGN)
+	RTL_DIR=$(ECO_TREE)/rtl IDLE_BUILD=$(abspath $(GRADE_DIR)/idle) SIM_BUILD=$(SIM_BUILD) SIM_RUN=$(SIM_RUN) tests/idle/run.sh
+endif
 
-bench:
-	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_bench
+bench: $(DESIGN_DESCRIPTION)
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BENCH_OUT)
+
+# The bench alone, without coverage and mutants
+bench-runs: $(DESIGN_DESCRIPTION)
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BENCH_OUT)_runs
 
 # Continuous integration, as .ci/run calls it
 ci:
 	scripts/ci.sh
 
 # Checks of the stitched netlist, reset behaviour, Vt mix and leakage
-CHECKS := build/checks
 CHECK_DB ?= $(BUILD)/10_detail.odb
 REPORT_LINES := ^(flavour|group|SLVT|LVT|RVT|SRAM|other|macro|total|PASS|FAIL|Error)
 
-.PHONY: scan-shift xcheck xcheck-netlist vt-mix leakage hold-report signoff-scripts
+.PHONY: scan-shift xcheck xcheck-netlist vt-mix leakage hold-report hold-margin signoff-scripts
 
 SCAN_NETLIST ?= $(BUILD)/$(DESIGN).8_spares.v
 scan-shift: $(SCAN_NETLIST)
 	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --work $(CHECKS)/scan
 
-xcheck:
-	$(PYTHON) scripts/xcheck.py --work $(CHECKS)/xcheck
+xcheck: $(DESIGN_DESCRIPTION)
+	$(PYTHON) scripts/xcheck.py --design $(DESIGN_DESCRIPTION) --work $(CHECKS)/xcheck
 
-xcheck-netlist: $(NETLIST)
-	$(PYTHON) scripts/xcheck.py --netlist $(NETLIST) --work $(CHECKS)/xcheck_netlist
+xcheck-netlist: $(NETLIST) $(DESIGN_DESCRIPTION)
+	$(PYTHON) scripts/xcheck.py --design $(DESIGN_DESCRIPTION) --netlist $(NETLIST) --work $(CHECKS)/xcheck_netlist
 
 vt-mix: $(CHECK_DB)
 	@mkdir -p $(CHECKS)
@@ -312,12 +404,12 @@ $(ECO_DESIGN): $(ECO_STAMPS)/tree
 
 # Inputs of each ECO stage, hashed into a stamp as those of the layout stages
 # are, so that a stage is redone when the content of its inputs changes
-eco_inputs_synth := $(ECO_DESIGN) $(ECO_STAMPS)/tree tools/synth.tcl $(SETTINGS)
-eco_inputs_plan := $(BUILD)/15_final.odb $(FINAL_DIR)/$(DESIGN).v eco/$(ECO)/plan.py flow/settings.tcl
-eco_inputs_fill := $(BUILD)/15_final.odb $(ECO_PLAN) eco/$(ECO)/eco.tcl $(FLOW_COMMON)
-eco_inputs_final := $(ECO_BUILD)/14_fill.odb flow/final.tcl $(FLOW_COMMON)
+eco_inputs_synth := $(ECO_DESIGN) $(ECO_STAMPS)/tree tools/synth.tcl $(BASE_SETTINGS)
+eco_inputs_plan := $(BASE_BUILD)/15_final.odb $(BASE_FINAL_DIR)/$(DESIGN).v eco/$(ECO)/plan.py flow/settings.tcl
+eco_inputs_fill := $(BASE_BUILD)/15_final.odb $(ECO_PLAN) eco/$(ECO)/eco.tcl $(BASE_FLOW_COMMON)
+eco_inputs_final := $(ECO_BUILD)/14_fill.odb flow/final.tcl $(BASE_FLOW_COMMON)
 eco_inputs_gds := $(ECO_BUILD)/15_final.odb flow/stream_gds.py flow/settings.tcl
-$(addprefix $(ECO_STAMPS)/,synth plan fill final gds): $(ECO_STAMPS)/%: $$(filter-out $(FINAL_DIR)/$(DESIGN).v,$$(eco_inputs_$$*)) FORCE
+$(addprefix $(ECO_STAMPS)/,synth plan fill final gds): $(ECO_STAMPS)/%: $$(filter-out $(BASE_FINAL_DIR)/$(DESIGN).v,$$(eco_inputs_$$*)) FORCE
 	@mkdir -p $(ECO_STAMPS)
 	@$(HASH) $(eco_inputs_$*) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "eco $*: inputs changed"; fi
@@ -336,10 +428,10 @@ eco-bench: $(ECO_DESIGN)
 
 # Candidate places of the clamp: slack of the lanes' and the drain's output
 # registers in release 1.0, and the spare groups in reach of each
-eco-candidates: $(BUILD)/15_final.odb
+eco-candidates: $(BASE_BUILD)/15_final.odb
 	@mkdir -p $(ECO_BUILD)
 	@for corner in SS FF; do \
-	  CORNER=$$corner ECO_START=$(BUILD)/15_final.odb ECO_SPEF=$(BUILD)/spef/$(DESIGN).spef \
+	  CORNER=$$corner ECO_START=$(BASE_BUILD)/15_final.odb ECO_SPEF=$(BASE_BUILD)/spef/$(DESIGN).spef \
 	    $(PNR_RUN) eco/$(ECO)/candidates.tcl 2>&1 | grep -E '^(candidate|Error)'; \
 	done | tee $(ECO_BUILD)/candidates.log
 
@@ -347,13 +439,13 @@ eco-candidates: $(BUILD)/15_final.odb
 eco-plan: $(ECO_PLAN)
 $(ECO_PLAN): $(ECO_STAMPS)/plan
 	@mkdir -p $(ECO_BUILD)
-	$(PYTHON) eco/$(ECO)/plan.py $(FINAL_DIR)/$(DESIGN).v --liberty $(SLOW_LIBERTY) --plan $@ | tee $(ECO_BUILD)/plan.log
+	$(PYTHON) eco/$(ECO)/plan.py $(BASE_FINAL_DIR)/$(DESIGN).v --liberty $(SLOW_LIBERTY) --plan $@ | tee $(ECO_BUILD)/plan.log
 
 # The ECO on release 1.0's final database, then the final stage and the GDS from it
 eco: $(ECO_BUILD)/14_fill.odb
 $(ECO_BUILD)/14_fill.odb: $(ECO_STAMPS)/fill
 	@echo "== eco"
-	@export BUILD_DIR=$(ECO_BUILD) ECO_START=$(BUILD)/15_final.odb ECO_PLAN=$(ECO_PLAN); \
+	@export BUILD_DIR=$(ECO_BUILD) ECO_START=$(BASE_BUILD)/15_final.odb ECO_PLAN=$(ECO_PLAN); \
 	  $(call timed,$(PNR_RUN) eco/$(ECO)/eco.tcl > $(ECO_BUILD)/eco.log 2>&1,eco) || (tail -20 $(ECO_BUILD)/eco.log; exit 1)
 	@grep -E '^(lane|spare|before|after|cells|wire)' $(ECO_BUILD)/eco.log
 
@@ -372,8 +464,8 @@ $(ECO_FINAL_DIR)/$(DESIGN).gds: $(ECO_STAMPS)/gds
 
 # Hand-off views of release 1.1
 eco-views: $(ECO_VIEWS_MANIFEST)
-$(ECO_VIEWS_MANIFEST): $(ECO_BUILD)/15_final.odb $(ECO_FINAL_DIR)/$(DESIGN).gds $(BUILD)/13_droute.odb $(VIEW_INPUTS)
-	$(call write_views,$(ECO_BUILD),$(BUILD)/13_droute.odb)
+$(ECO_VIEWS_MANIFEST): $(ECO_BUILD)/15_final.odb $(ECO_FINAL_DIR)/$(DESIGN).gds $(BASE_BUILD)/13_droute.odb $(VIEW_INPUTS)
+	$(call write_views,$(ECO_BUILD),$(BASE_BUILD)/13_droute.odb)
 
 # Picture of the ECO: only the wires of the nets on wired spare cells are drawn
 eco-image: $(ECO_FINAL_DIR)/$(DESIGN).eco.png
@@ -389,7 +481,7 @@ eco-count: $(ECO_DESIGN)
 # output folders), and the windows in which the ECO changed any net's routing
 DRC_RUNS ?= $(ECO_SIGNOFF_OUT)
 drc-windows:
-	$(PYTHON) scripts/drc_windows.py $(DRC_RUNS) --changed $(FINAL_DIR)/$(DESIGN).def $(ECO_FINAL_DIR)/$(DESIGN).def \
+	$(PYTHON) scripts/drc_windows.py $(DRC_RUNS) --changed $(BASE_FINAL_DIR)/$(DESIGN).def $(ECO_FINAL_DIR)/$(DESIGN).def \
 	  --json $(ECO_DIR)/drc_windows.json $(DRC_WINDOWS_FLAGS)
 
 # Proof of each lane's patched output stage in the ECO's netlist

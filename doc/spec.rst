@@ -6,7 +6,7 @@ magnetic recording read channel. It takes one segment of eight tracks by 512
 bit cells, runs max-log-MAP (BCJR) recursions along the tracks and across them
 for one to four iterations, and sends a posteriori LLRs to the LDPC decoder.
 The block is one flat level, ``galingale_det``, in ASAP7 at 1.0625 GHz
-(period 0.941 ns).
+(period 0.941 ns), and in a second speed grade at 1.25 GHz (0.800 ns).
 
 Port behaviour, the register map and reset behaviour are in
 ``doc/interface.rst``. This document fixes the arithmetic, the schedule, the
@@ -276,7 +276,8 @@ With four lanes and three iterations a segment takes about
 ``3 * (1,088 + 1,040 + 40) + 512 + 50 = 7,066`` cycles of ``clk`` from the
 start of detection to its last LLR beat, against the required 7,800. The RTL
 takes 7,045 cycles in the testbench's workload run, which at 1.0625 GHz is
-4,096 bits in 6.63 us, about 618 Mb/s. The next segment's
+4,096 bits in 6.63 us, about 618 Mb/s, and at 1.25 GHz 5.64 us, about
+727 Mb/s. The next segment's
 samples are loaded into the other pair while this one is detected, so the
 figure is also the steady-state time between segments.
 
@@ -374,6 +375,26 @@ Clocks, resets and modes
      - 10 ns
      - 10 ns
      - ``scan_en`` = 1, ``test_mode`` = 1
+
+Speed grades
+~~~~~~~~~~~~
+
+The block is built in two speed grades with the same function, outline and
+pins. Releases 1.0 and 1.1 run ``clk`` at 1.0625 GHz as in the table above.
+Release 2.0, the grade ``g1250``, runs ``clk`` at 1.25 GHz (0.800 ns) in
+``func`` and keeps ``reg_clk`` at 4.0 ns and ``shift`` at 10 ns. The
+uncertainties stay 28 ps for setup and 8 ps for hold, and the port budgets
+keep their shares of the ``clk`` period (``doc/integration.rst``).
+
+The grade's period is set once, as ``clk_period`` in ``flow/grades/g1250.tcl``.
+Synthesis, every layout stage and sign-off's ``func`` mode read it through the
+functional constraints that ``scripts/grade_sdc.tcl`` writes from release
+1.0's file, and ``scripts/grade_design.py`` writes it into the grade's design
+description as the target of ``clk``. The testbench runs ``clk`` 1 ps short
+of the period, at 0.799 ns. At exactly 0.800 ns every ``reg_clk`` edge would
+fall at the same phase of ``clk``, five periods apart, and the bench would
+exercise the register crossings at that one phase only. The 1 ps lies within
+the 1% by which sign-off lets the bench's period differ from the target.
 
 The two clocks are asynchronous. Settings cross from ``reg_clk`` to ``clk``,
 and status back, over one four-phase request and acknowledge pair through

@@ -50,9 +50,27 @@ proc open_stage {name {corners SS}} {
 
 proc save_stage {name} {
     global build_dir
+    report_utilization
     write_db $build_dir/$name.odb
     write_def $build_dir/$name.def
     puts "saved $build_dir/$name.odb"
+}
+
+# Standard cells without taps and fill, and macros, over the core
+proc report_utilization {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    if {[$core dx] == 0} {
+        return
+    }
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[regexp {^(TAPCELL|FILLER)} [$master getName]]} continue
+        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+    puts [format "utilization %.2f%% of a %.0f um2 core" [expr {100.0 * $area / $core_area}] $core_area]
 }
 
 proc um {dbu} {
@@ -149,3 +167,4 @@ proc report_corner_slack {label} {
             [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
     }
 }
+

@@ -16,6 +16,47 @@ proc ports {pattern} {
     }]
 }
 
+# Signal pins of a DEF as name, layer, centre and size in um
+proc def_pins {path} {
+    set source [open $path]
+    set text [read $source]
+    close $source
+    if {![regexp {UNITS DISTANCE MICRONS ([0-9]+) ;} $text -> dbu]} {
+        error "$path gives no distance units"
+    }
+    if {![regexp {\nPINS [0-9]+ ;(.*?)\nEND PINS} $text -> section]} {
+        error "$path has no PINS section"
+    }
+    set found {}
+    foreach entry [regexp -all -inline {\n    - [^;]+;} $section] {
+        if {![string match "*+ USE SIGNAL*" $entry]} continue
+        set pattern {- (\S+) .*\+ LAYER (\S+) \( (-?[0-9]+) (-?[0-9]+) \) \( (-?[0-9]+) (-?[0-9]+) \)\s+\+ (?:PLACED|FIXED) \( (-?[0-9]+) (-?[0-9]+) \) N ;}
+        if {![regexp -- $pattern $entry -> name layer x0 y0 x1 y1 x y]} {
+            error "pin entry not read in $path: [string trim $entry]"
+        }
+        lappend found [string map {\\ {}} $name] $layer \
+            [expr {($x + ($x0 + $x1) / 2.0) / $dbu}] [expr {($y + ($y0 + $y1) / 2.0) / $dbu}] \
+            [expr {double($x1 - $x0) / $dbu}] [expr {double($y1 - $y0) / $dbu}]
+    }
+    return $found
+}
+
+# A grade that keeps another layout's slot takes every signal pin from its DEF
+if {$pin_source ne ""} {
+    set count 0
+    foreach {name layer x y width height} [def_pins $pin_source] {
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        incr count
+    }
+    set ports [llength [lsearch -all -inline -not -regexp [lmap term [$block getBTerms] {$term getName}] {^(VDD|VSS)$}]]
+    if {$count != $ports} {
+        error "$pin_source places $count pins of the $ports signal ports"
+    }
+    puts "placed $count pins as $pin_source has them"
+    save_stage 3_pins
+    exit
+}
+
 # Edge segment as a share of its length, centred
 proc segment {edge share} {
     global die_width die_height

@@ -14,9 +14,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -pitch $strap_pitch {*}$m5_strap
-add_pdn_stripe -grid core -layer M6 -pitch $strap_pitch {*}$m6_strap
+add_pdn_stripe -grid core -layer M6 -pitch $m6_pitch {*}$m6_strap
 add_pdn_stripe -grid core -layer M7 -pitch $mesh_pitch {*}$m7_strap
-add_pdn_stripe -grid core -layer M8 -pitch $mesh_pitch {*}$mesh_strap
+add_pdn_stripe -grid core -layer M8 -pitch $m8_pitch {*}$m8_strap
 add_pdn_stripe -grid core -layer M9 -pitch $mesh_pitch {*}$mesh_strap
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

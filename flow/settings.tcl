@@ -59,10 +59,12 @@ set tie_low {TIELOx1_ASAP7_75t_R L}
 
 # Constraints
 set sdc_func constraints/$design.func.sdc
+set sdc_shift constraints/$design.shift.sdc
 set sdc_include_dir /opt/signoff
 
 # Floorplan
 set utilization 0.56
+set utilization_held 1
 set aspect_ratio 1.4
 set core_margin 2.16
 
@@ -90,6 +92,7 @@ set extrinsic_edge_inset 0.054
 # Pins
 set pin_hor_layer M4
 set pin_ver_layer M5
+set pin_source ""
 
 # Routing layers
 set min_signal_layer M2
@@ -106,11 +109,14 @@ set rail_pitch 0.54
 set strap_pitch 5.4
 set m5_strap {-width 0.12 -spacing 0.072 -offset 0.3}
 set m6_strap {-width 0.288 -spacing 0.096 -offset 0.513}
+set m6_pitch $strap_pitch
 # At a mesh pitch of 21.6 um the regfiles at the east edge drew their current over
 # 15 um of M6 from the nearest M7 strap, and their supply dropped 6 percent.
 set mesh_pitch 10.8
 set m7_strap {-width 0.544 -spacing 2.528 -offset 2.528}
 set mesh_strap {-width 1.6 -spacing 2.0 -offset 2.0}
+set m8_pitch $mesh_pitch
+set m8_strap $mesh_strap
 set macro_grid_halo 1.0
 # Straps over a macro stand 1.3 um inside both of its long edges, so that none
 # crowds the pins along its pin edge in either orientation. They run at half the
@@ -186,6 +192,7 @@ set route_hold_margin 12
 # The setup margin is read on the router's own extraction, which reads setup about
 # 5 ps below sign-off.
 set vt_setup_margin 25
+set vt_keep_slack 0
 set vt_batch_size 128
 
 # Hold repair on the routed design, read on the router's own extraction
@@ -195,4 +202,11 @@ set routed_hold_margin 13
 set fill_cells {}
 foreach vt {R L SL} {
     lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+
+# Speed grade
+# A grade (GRADE=name) keeps these settings and overrides some of them in its own
+# file, so that every stage script reads the grade through the same variables.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    source flow/grades/$::env(GRADE).tcl
 }

@@ -59,7 +59,7 @@ if {$view in {SS TT FF}} {
 if {$view in {func shift}} {
     read_libraries $corners
     read_db $build_dir/15_final.odb
-    read_timing constraints/$design.$view.sdc $corners
+    read_timing [set sdc_$view] $corners
     write_sdc $views_dir/$design.$view.sdc
     puts "wrote $views_dir/$design.$view.sdc"
     exit

@@ -92,12 +92,21 @@ set capacitance_violations [sta::max_capacitance_violation_count]
 # is lower already
 foreach corner $corners {
     set hold_floor($corner) [expr {min($hold_margin, [worst_slack -min -scene $corner])}]
+    set setup_floor($corner) $vt_setup_margin
+}
+
+# Where the settings ask for it, no corner gives back setup or hold that it had
+if {$vt_keep_slack} {
+    foreach corner $corners {
+        set hold_floor($corner) [worst_slack -min -scene $corner]
+        set setup_floor($corner) [expr {max($vt_setup_margin, [worst_slack -max -scene $corner])}]
+    }
 }
 
 proc timing_met {} {
-    global corners vt_setup_margin hold_floor slew_violations capacitance_violations
+    global corners setup_floor hold_floor slew_violations capacitance_violations
     foreach corner $corners {
-        if {[worst_slack -max -scene $corner] < $vt_setup_margin
+        if {[worst_slack -max -scene $corner] < $setup_floor($corner)
                 || [worst_slack -min -scene $corner] < $hold_floor($corner)} {
             return 0
         }

@@ -4,7 +4,7 @@ source flow/settings.tcl
 set_thread_count $threads
 
 # Targets
-set target_utilization 0.56
+set target_utilization $utilization
 set utilization_tolerance 0.01
 set target_aspect 1.4
 set aspect_tolerance 0.01
@@ -73,8 +73,23 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {$cell_area / $core_area}]
-item utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-    [format "%.2f%% of a %.0f um2 core (target %.0f%% within a point)" [expr {100 * $utilization}] $core_area [expr {100 * $target_utilization}]]
+if {$utilization_held} {
+    item utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
+        [format "%.2f%% of a %.0f um2 core (target %.0f%% within a point)" [expr {100 * $utilization}] $core_area [expr {100 * $target_utilization}]]
+} else {
+    puts [format "INFO  %-28s %.2f%% of a %.0f um2 core (not held)" utilization [expr {100 * $utilization}] $core_area]
+}
+
+# Outline: the frozen rows and sites
+set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core dx]] [um [$core dy]]]
+set frozen_box [list $core_margin $core_margin [expr {$core_sites * 0.054}] [expr {$core_rows * 0.27}]]
+set ok 1
+foreach value $core_box frozen $frozen_box {
+    if {abs($value - $frozen) > 0.001} {
+        set ok 0
+    }
+}
+item outline $ok [format "core at (%.3f, %.3f), %.3f x %.3f um (frozen: %d rows of %d sites)" {*}$core_box $core_rows $core_sites]
 
 # Aspect ratio of the die
 set die [$block getDieArea]

@@ -25,7 +25,7 @@ foreach lib [concat $libs(SS) $macro_libs] {
 puts "checking $build_dir/$stage.odb in mode $mode"
 read_db $build_dir/$stage.odb
 set block [ord::get_db_block]
-set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/$design.$mode.sdc"}]
+set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : [set sdc_$mode]}]
 tee -variable sdc_messages -quiet [list read_sdc $sdc]
 source $platform_dir/setRC.tcl
 

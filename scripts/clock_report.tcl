@@ -74,7 +74,7 @@ set port_registers [lsort -unique [lmap name $port_registers {
     expr {$inst ne "NULL" && [is_flop $inst] ? $name : [continue]}
 }]]
 foreach clock {clk reg_clk} {
-    set period [expr {$clock eq "clk" ? 941.0 : 4000.0}]
+    set period [get_property [get_clocks $clock] period]
     set bound [expr {max(0.05 * $period, 30.0)}]
     foreach corner $report_corners {
         set worst 0.0

@@ -16,7 +16,7 @@ foreach lib [concat $libs($corner) $macro_libs] {
 }
 read_db $build_dir/$stage.odb
 set ::clock_tree_built 1
-read_sdc constraints/$design.$mode.sdc
+read_sdc [set sdc_$mode]
 source $platform_dir/setRC.tcl
 set spef $build_dir/spef/$design.spef
 if {$stage eq "15_final" && [file exists $spef]} {
@@ -32,3 +32,13 @@ puts [format "timing %s %-5s %s (%s): setup WNS %.1f TNS %.1f, hold WNS %.1f TNS
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
 report_checks -path_delay max -digits 1
 report_checks -path_delay min -digits 1
+
+# Hold margin kept for integration, where one is asked for
+if {[info exists ::env(HOLD_MIN)]} {
+    set hold [worst_slack -min]
+    set verdict [expr {$hold >= $::env(HOLD_MIN) ? "PASS" : "FAIL"}]
+    puts [format "%s  hold %s %s: %.1f ps (at least %s)" $verdict $mode $corner $hold $::env(HOLD_MIN)]
+    if {$verdict eq "FAIL"} {
+        exit 1
+    }
+}
