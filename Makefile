@@ -223,6 +223,12 @@ timing-routed: $(BUILD)/15_final.odb
 	  MODE=$$mode CORNER=$$corner $(PNR_RUN) scripts/timing_summary.tcl 2>&1 | grep '^timing'; \
 	done; done
 
+# Routed wire occupancy of the final layout over windows of the die, and in the
+# lanes' area (the 5th to 95th percentile of the lanes' placed cells, in um)
+LANES_AREA ?= 54.9 6.2 145.6 118.3
+route-density: $(FINAL_DIR)/$(DESIGN).gds
+	$(PYTHON) scripts/route_density.py $(FINAL_DIR)/$(DESIGN).def --region $(LANES_AREA)
+
 # Hold of the final layout in each mode at SS and FF, against the margin kept
 # for integration
 HOLD_MIN ?= 10
@@ -342,8 +348,8 @@ ifeq ($(GRADE),)
 idle:
 	SIM_BUILD=$(SIM_BUILD) SIM_RUN=$(SIM_RUN) tests/idle/run.sh
 else
-idle: $(ECO_DESIGN)
-	RTL_DIR=$(ECO_TREE)/rtl IDLE_BUILD=$(abspath $(GRADE_DIR)/idle) SIM_BUILD=$(SIM_BUILD) SIM_RUN=$(SIM_RUN) tests/idle/run.sh
+idle: $(GRADE_DESIGN)
+	DESIGN_JSON=$(GRADE_DESIGN) RTL_DIR=$(ECO_TREE)/rtl IDLE_BUILD=$(abspath $(GRADE_DIR)/idle) SIM_BUILD=$(SIM_BUILD) SIM_RUN=$(SIM_RUN) tests/idle/run.sh
 endif
 
 bench: $(DESIGN_DESCRIPTION)
@@ -361,7 +367,7 @@ ci:
 CHECK_DB ?= $(BUILD)/10_detail.odb
 REPORT_LINES := ^(flavour|group|SLVT|LVT|RVT|SRAM|other|macro|total|PASS|FAIL|Error)
 
-.PHONY: scan-shift xcheck xcheck-netlist vt-mix leakage hold-report hold-margin signoff-scripts
+.PHONY: scan-shift xcheck xcheck-netlist vt-mix leakage hold-report hold-margin route-density signoff-scripts
 
 SCAN_NETLIST ?= $(BUILD)/$(DESIGN).8_spares.v
 scan-shift: $(SCAN_NETLIST)

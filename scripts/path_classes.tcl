@@ -34,7 +34,8 @@ proc report_path_classes {label} {
             }
         }
         if {$class eq "other"} {
-            set class "other [lindex [split $name .] 0]"
+            regsub {[$/].*} [lindex [split $name .] 0] {} top
+            set class "other $top"
         }
         set slack [get_property $end slack]
         dict incr counts $class

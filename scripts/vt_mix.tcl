@@ -12,9 +12,60 @@ proc finish {verdict text} {
     exit [expr {$verdict eq "PASS" ? 0 : 1}]
 }
 
+# Unit of an instance: a lane's submodule, a top-level module, or the kind of a
+# cell that the flow added at the top
+proc unit_of {name} {
+    set name [string map {\\ {}} $name]
+    if {[regexp {^g_lane\[[0-9]+\]\.u_lane\.(u_[a-z_]+)\.} $name -> module]} {
+        return "lane.$module"
+    }
+    if {[regexp {^g_lane\[[0-9]+\]\.} $name]} {
+        return "lane"
+    }
+    if {[regexp {^(u_[a-z_]+)\.} $name -> module]} {
+        return $module
+    }
+    if {[regexp {^_[0-9]+_$} $name]} {
+        return "added.other"
+    }
+    if {![regexp {^([A-Za-z]+)} $name -> kind]} {
+        set kind other
+    }
+    return "added.[string tolower $kind]"
+}
+
 # Read the design
 source scripts/read_design.tcl
 set block [read_design $input]
+
+# Give each unnamed logic cell the unit of a register or macro in its fan-out,
+# found by walking back from the inputs of every named register and macro
+set unit_of_cell {}
+set queue {}
+foreach inst [$block getInsts] {
+    set unit [unit_of [$inst getName]]
+    if {$unit eq "added.other"} continue
+    dict set unit_of_cell [$inst getName] $unit
+    if {[$inst isBlock] || [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+        lappend queue $inst $unit
+    }
+}
+while {[llength $queue]} {
+    set next {}
+    foreach {inst unit} $queue {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach driver [[$iterm getNet] getITerms] {
+                if {![$driver isOutputSignal]} continue
+                set source [$driver getInst]
+                if {[dict exists $unit_of_cell [$source getName]]} continue
+                dict set unit_of_cell [$source getName] $unit
+                lappend next $source $unit
+            }
+        }
+    }
+    set queue $next
+}
 
 # Sort the instances by flavour. Taps, fillers and decaps have no logic function
 # and are left out. Tie cells count as logic.
@@ -45,6 +96,8 @@ foreach inst [$block getInsts] {
     }
     set flavour [dict get {SL SLVT L LVT R RVT SRAM SRAM} $suffix]
     incr count($flavour)
+    set unit [expr {[dict exists $unit_of_cell [$inst getName]] ? [dict get $unit_of_cell [$inst getName]] : "added.other"}]
+    dict incr by_unit($unit) $flavour
     set area($flavour) [expr {$area($flavour) + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
 }
 puts "macros: $macros, physical-only cells left out: $physical"
@@ -69,6 +122,20 @@ foreach flavour $flavours {
         $area($flavour) [expr {100.0 * $area($flavour) / $cell_area}]]
 }
 puts [format "%-6s %8d %7.1f%% %12.1f %7.1f%%" total $cells 100.0 $cell_area 100.0]
+
+# Report the mix of each unit
+puts [format "unit %-28s %7s %7s %7s %7s" name cells SLVT LVT RVT]
+foreach unit [lsort [array names by_unit]] {
+    set counts $by_unit($unit)
+    set total 0
+    foreach {flavour number} $counts {
+        incr total $number
+    }
+    set shares [lmap flavour {SLVT LVT RVT} {
+        format "%.1f%%" [expr {100.0 * ([dict exists $counts $flavour] ? [dict get $counts $flavour] : 0) / $total}]
+    }]
+    puts [format "unit %-28s %7d %7s %7s %7s" $unit $total {*}$shares]
+}
 
 # Judge the shares by cell count
 set summary [format "SLVT %.1f%% (at most %.0f%%), RVT %.1f%% (at least %.0f%%)" \

@@ -14,6 +14,7 @@ root=$(cd "$here/../.." && pwd)
 cd "$root"
 work=${IDLE_BUILD:-$root/build/idle}
 rtl=${RTL_DIR:-$root/rtl}
+design=${DESIGN_JSON:-$root/design.json}
 export SIM_TOP=galingale_idle_tb
 
 fail() {
@@ -29,13 +30,15 @@ mkdir -p "$work"
 
 # List the sources in the order of the design description
 filelist=$work/files.f
-python3 - "$rtl" > "$filelist" <<'EOF' || fail "cannot read design.json"
+python3 - "$rtl" "$design" > "$filelist" <<'EOF' || fail "cannot read $design"
 import json, os, sys
-for path in json.load(open("design.json"))["files"]:
+design = json.load(open(sys.argv[2]))
+for path in design["files"]:
     print(os.path.join(sys.argv[1], os.path.basename(path)))
+for path in design["bench"]["files"]:
+    print(os.path.abspath(path))
 EOF
 ls "$root"/sim/*.v >> "$filelist"
-echo "$root/tb/galingale_tb.sv" >> "$filelist"
 echo "$here/idle_tb.sv" >> "$filelist"
 while read -r source; do
     [ -f "$source" ] || fail "no source $source"
@@ -51,12 +54,13 @@ fi
 # Run every run of the bench and judge it by its verdict line
 passed=0
 failed=0
-mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
 for run in "${runs[@]}"; do
-    name=$(echo "$run" | tr -d '+' | tr ' ' ',')
+    name=$(echo "$run" | tr -d '+' | tr ' /' ',_')
     log=$work/$name.log
     # shellcheck disable=SC2086
-    $SIM_RUN "$filelist" "$work" $run "+period_ns=0.941" > "$log" 2>&1
+    $SIM_RUN "$filelist" "$work" $run "+period_ns=$period" > "$log" 2>&1
     code=$?
     if [ $code -eq 0 ] && grep -qx 'BENCH PASS' "$log" && ! grep -q 'BENCH FAIL' "$log"; then
         echo "run $name passed"
