@@ -70,7 +70,12 @@ if {$stage in $placed_stages} {
     estimate_parasitics -global_routing
     set parasitics "global routes"
 } else {
+    # Time the extraction as the flow does, through a SPEF file
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    close [file tempfile spef .spef]
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
     set parasitics "router extraction"
 }
 puts [format "%s at SS, %s: setup WNS %.1f ps, TNS %.1f ps" $stage $parasitics [worst_slack -max] [total_negative_slack -max]]
