@@ -99,7 +99,7 @@ foreach corner $corners {
 if {$vt_keep_slack} {
     foreach corner $corners {
         set hold_floor($corner) [worst_slack -min -scene $corner]
-        set setup_floor($corner) [expr {max($vt_setup_margin, [worst_slack -max -scene $corner])}]
+        set setup_floor($corner) [worst_slack -max -scene $corner]
     }
 }
 

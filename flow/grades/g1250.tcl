@@ -32,12 +32,14 @@ set utilization_held 0
 set pin_source build/flow/3_pins.def
 
 # Power grid
-# M8 carries no signal, so its straps go to twice the density of the M7 and M9 mesh,
-# whose pins stay where release 1.0 has them. The pair of straps then needs a
-# narrower gap to fit the pitch.
+# M8 carries no signal, so its straps go to twice the mesh's density, with a
+# narrower gap in each pair to fit the pitch. The offset keeps every VDD strap of
+# release 1.0, the outermost among them, on which the M9 straps end, so that the
+# M9 mesh and its pin shapes stay release 1.0's.
 set m8_pitch [expr {$mesh_pitch / 2}]
-set m8_strap {-width 1.6 -spacing 1.0 -offset 2.0}
+set m8_strap {-width 1.6 -spacing 1.0 -offset 3.0}
 
 # Threshold voltage recovery
-# The recovery may not lower the worst setup or hold slack at either corner.
+# The recovery may not lower the worst setup or hold slack of either corner. This
+# takes the place of release 1.0's rule, which spends setup down to vt_setup_margin.
 set vt_keep_slack 1
