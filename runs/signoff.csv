@@ -29,3 +29,19 @@ galingale_det_eco1,setup_slack_ns,0.028668
 galingale_det_eco1,synth_cells,30053
 galingale_det_eco1,timed_endpoints,35956
 galingale_det_eco1,wire_length_um,220823
+galingale_det_g1250,bench_segment_cycles,7045
+galingale_det_g1250,cell_area_um2,5811.4
+galingale_det_g1250,core_area_um2,22006.4
+galingale_det_g1250,die_area_um2,23326
+galingale_det_g1250,die_aspect_ratio,1.40042
+galingale_det_g1250,excepted_endpoints,1038
+galingale_det_g1250,exceptions,20
+galingale_det_g1250,hold_slack_ns,0.015173
+galingale_det_g1250,max_delays_ns,14.8
+galingale_det_g1250,period_ns,0.8
+galingale_det_g1250,power_mw,100.856
+galingale_det_g1250,segment_throughput_mbps,726.757
+galingale_det_g1250,setup_slack_ns,0.024893
+galingale_det_g1250,synth_cells,30580
+galingale_det_g1250,timed_endpoints,35956
+galingale_det_g1250,wire_length_um,218645
