@@ -246,3 +246,94 @@ check named below passed again with the same figures.
      - Two groups (``spare_10``, ``spare_14``) lie within 15 um of the
        drain's ``llr_data`` flip-flops, so the clamp went into the four
        lanes, each with one group in reach.
+
+Release 2.0: the 1.25 GHz grade
+-------------------------------
+
+The plan's section on the 1.25 GHz grade was read by one reviewer who had no
+part in it, with the requirements, the whole plan, both limits files and the
+project's documents and constraints. Each fault below was shown with a
+failing case, and the plan was fixed for each. The grade's configuration is
+``signoff/galingale_det_g1250.toml``, and its record is
+``runs/11_grade_g1250.rst``. Run 20 is the grade's whole sign-off, which
+recorded its figures and ended in SIGNOFF PASS, and run 22 is the release
+run of all three configurations (``runs/12_release_2_0.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 24 20 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - G1
+     - The locked testbench was release 1.0's while the grade runs release
+       1.1's. The root ``tb/galingale_tb.sv`` expects the 16,694 LLRs of -32
+       that the grade sends as -31, and a change in the patch's bench hunk
+       would pass ``lock``.
+     - high
+     - Lock release 1.1's patch beside the root bench file. Together they
+       are the grade's bench.
+     - Sign-off's ``lock`` on every configuration, and the grade's bench
+       runs, which its design description names from the patched copy.
+     - ``lock`` finds none of the 4 locked files missing or changed (run
+       20). The 12 bench runs read their cases from
+       ``build/eco/llr31/tree/tests/cases`` and pass in runs 19 and 20.
+   * - G2
+     - The bench would simulate the grade at 1.0's period, or at an exact
+       5:1 ratio to ``reg_clk``. At 0.941 ns workload power and IR read
+       about 15% low. At exactly 0.800 ns every ``reg_clk`` edge falls at
+       one phase of ``clk``.
+     - high
+     - The grade's design description gives the bench's period, 1 ps short
+       of the target (0.799 ns), with the reason in ``doc/spec.rst``.
+     - Sign-off's ``bench``, ``power`` and ``ir`` on the grade.
+       ``scripts/grade_design.py`` refuses a bench period outside 1% of the
+       target and an exact ratio to ``reg_clk``.
+     - Run 20: ``bench`` applied 0.799 ns, ``power`` reads the workload at
+       0.799 ns against the mode's 0.800 ns (100.9 mW), and ``ir`` 1.77%.
+       The generator stopped on a
+       bench period equal to the target (``reg_clk is exactly 5 bench
+       periods of clk``) and on 0.790 ns (``runs/04_checks_seen_to_fail.rst``).
+   * - G3
+     - IR drop had no headroom, and moving the grid could move the supply
+       pins. 1.69% scales to 1.99% at 1.25 GHz before SLVT, upsizing and
+       hold buffers add, and a changed M9 mesh changes the abstract's pins.
+     - high
+     - Strengthen the grid below M9 from the first run: M8 first, then M5
+       and M6 over the hottest regions with their track cost read at
+       global route. The M9 mesh and pins stay 1.0's.
+     - Sign-off's ``ir`` on the grade, and the grade's congestion around
+       the lanes in its run record.
+     - M8 straps at twice the density: 1.77% on VDD in run 20, the worst
+       at the east regfiles. M6 at half pitch over the core cost 9.2 ps of
+       setup and 17% of the M6 tracks at global route and was not taken.
+       M6 straps over the regfiles alone could not be built. A first M8
+       pattern moved the M9 VDD pin shapes by 0.451 um, which the LEF
+       showed; the final pattern keeps release 1.0's M9 shapes.
+   * - G4
+     - Slot compatibility was left to a project script that would copy a
+       check that sign-off makes, and it stood outside SIGNOFF PASS.
+     - medium
+     - The grade's configuration has a ``[frozen]`` table from release
+       1.0's final DEF that keeps ports, pins, pin order and outline.
+     - Sign-off's ``frozen`` on the grade.
+     - Run 17 failed it with 164 pins moved by the placer's own
+       assignment. Since the grade takes 1.0's pins, it passes with 0
+       changes (runs 19, 20 and 22).
+   * - G5
+     - The clock was not a setting, so an overlay of the flow's settings
+       would still build and time the grade at 0.941 ns.
+     - high
+     - The period is one setting of the grade, ``clk_period`` in
+       ``flow/grades/g1250.tcl``. The grade's functional constraints are
+       written from release 1.0's file at that period, and 1.0's files and
+       views keep their sums.
+     - Sign-off's ``sdc`` and ``slack`` on the grade, and release 1.0's
+       views against its manifest.
+     - Run 20: ``sdc`` 21 of 21 (period 0.800 ns, target met), setup
+       +24.9 ps at SS. The views of releases 1.0 and 1.1, rebuilt with the
+       overlay in the flow, equal their manifests in every sum.

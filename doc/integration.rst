@@ -16,7 +16,9 @@ the project's own reports, and ended in SIGNOFF PASS. Release 1.1 is release
 (commit ``56c5c65``), in which both releases ended in SIGNOFF PASS. Figures
 below are release 1.0's (run 13) unless they name release 1.1. Release
 1.1's figures are in ``doc/releases.rst``, and its views are described in
-`Views of each release`_.
+`Views of each release`_. Release 2.0 is the 1.25 GHz grade of the same
+block, in the same slot (`Speed grades`_). Its release run is run 22 (commit
+``e32880b``), in which all three releases ended in SIGNOFF PASS.
 
 Views
 -----
@@ -121,6 +123,91 @@ run 13 from ``f435f9c``, have the same size and SHA-256 sum for every file.
 The writers put no date into any view, and the GDS is streamed without time
 stamps. Each written file carries the version of the tool that wrote it, so
 a new tool version changes the sums.
+
+Speed grades
+~~~~~~~~~~~~
+
+The block comes in two speed grades with the same function, outline, pins
+and power pins. Choose the grade by the throughput that each instance must
+carry and by the core clock that the SoC can give it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Release
+     - ``clk`` in ``func``
+     - Segment time
+     - Throughput
+     - Views
+   * - 1.0625 GHz
+     - 1.1 (``galingale_det_eco1``)
+     - 0.941 ns
+     - 7,045 cycles, 6.63 us
+     - 618 Mb/s
+     - ``build/eco/llr31/flow/views/``
+   * - 1.25 GHz
+     - 2.0 (``galingale_det_g1250``)
+     - 0.800 ns
+     - 7,045 cycles, 5.64 us
+     - 727 Mb/s
+     - ``build/grades/g1250/flow/views/``
+
+Both grades take the same slot in the SoC floorplan. Sign-off's ``frozen``
+check holds the 1.25 GHz grade to release 1.0's outline and to every signal
+pin's place, layer and order, and its M9 supply pins are release 1.0's
+shapes. The macros and the spare cells stand where release 1.0 has them, with
+the same names. ``reg_clk`` stays 4.0 ns and scan shift 10 ns in both
+grades, and the 1.25 GHz grade's port budgets are the same shares of its
+shorter period (40% of 0.800 ns is 320 ps on the sample port, 45% is 360 ps
+on the LLR port).
+
+Every view of the 1.25 GHz grade is written from its own layout, so take the
+views of one grade together:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - 1.25 GHz grade against release 1.1
+   * - ``galingale_det.lef``
+     - The same pins and M9 supply pins. The M8 obstructions cover 46 supply
+       straps instead of 24, because the grade's M8 straps stand at twice the
+       density
+   * - ``galingale_det.func.sdc``
+     - ``clk`` at 800 ps, with the port budgets and crossing bounds scaled to
+       it, and reference registers of the grade's own netlist
+   * - ``galingale_det.shift.sdc``
+     - The same constraints, with reference registers of the grade's own
+       netlist
+   * - Liberty at SS, TT and FF, SPEF, netlists, GDS, database
+     - The grade's own timing, netlist and layout
+   * - ``vt_mix.*.rpt``, ``leakage.*.rpt``
+     - The grade's own recovery (``runs/11_grade_g1250.rst``)
+
+The grade's clock insertion delays differ from release 1.0's (`Clocks and
+timing`_). From ``make g1250-clock-report`` in run 22, the mean and the
+spread over the register clock pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``, 8,082 registers
+     - 330.9 (315.7 to 350.1)
+     - 230.0
+     - 173.6 (161.7 to 189.2)
+   * - ``reg_clk``, 150 registers
+     - 167.0 (162.6 to 171.9)
+     - 115.3
+     - 86.3 (82.8 to 89.8)
+
+The SoC's top must meet the grade's tighter port budgets and these insertion
+delays, and its supply must carry the
+grade's 100.9 mW on the workload (release 1.1: 86.0 mW).
 
 Outline and placement
 ---------------------

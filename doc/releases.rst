@@ -256,3 +256,133 @@ Open at release 1.1
 * The abstract and the timing views of neither release have been used at an
   SoC top.
 * Five control mutants survive in sign-off, as in release 1.0.
+
+Release 2.0
+-----------
+
+Release 2.0 is commit ``e32880b``. It adds the 1.25 GHz speed grade of the
+block: release 1.1's function, laid out again at a core period of 0.800 ns on
+release 1.0's outline, pins, M9 supply pins and macro places, so that it takes
+the same slot in the SoC floorplan. The release run (run 22 in
+``runs/index.rst``) is ``make signoff`` from a clean clone of that commit with
+the release bars. All three configurations, ``galingale_det`` (release 1.0),
+``galingale_det_eco1`` (release 1.1) and ``galingale_det_g1250`` (release
+2.0), ended in SIGNOFF PASS with nothing on a pending list. Its excerpt is
+``runs/12_release_2_0.rst``, and the grade's record is
+``runs/11_grade_g1250.rst``.
+
+The grade
+~~~~~~~~~
+
+* ``flow/grades/g1250.tcl`` is an overlay on ``flow/settings.tcl`` that the
+  same stage scripts read when ``GRADE=g1250`` is set. It holds the core
+  period (800 ps), the grade's build folder, release 1.0's pins as the pin
+  source, the M8 straps at twice the mesh's density, the floorplan check's
+  utilization as reported rather than held, and a leakage recovery that
+  gives back no slack.
+* The functional constraints are written from release 1.0's file at the
+  grade's period by ``scripts/grade_sdc.tcl``. The design description is
+  written from release 1.1's patched copy by ``scripts/grade_design.py``,
+  with ``clk``'s target at 0.800 ns and the bench's period at 0.799 ns.
+* The RTL is release 1.1's. No RTL patch was needed, and no recursion is
+  pipelined.
+* ``signoff/galingale_det_g1250.toml`` includes the grade's locked limits,
+  the shared macros, scan and crossings, the grade's constraint files and
+  the clamp's faults. Its ``frozen`` table holds release 1.0's ports, pins,
+  pin order and outline.
+
+What the SoC sees
+~~~~~~~~~~~~~~~~~
+
+* The same ports, protocol and register map as release 1.1, with
+  ``llr_data`` never carrying -32.
+* ``clk`` at up to 1.25 GHz in ``func``, with port budgets that are the same
+  shares of 0.800 ns (``doc/integration.rst``). ``reg_clk`` and scan shift
+  are unchanged.
+* The same outline, signal pins and M9 supply pins as releases 1.0 and 1.1.
+  The LEF differs only in its M8 obstructions. Every other view is the
+  grade's own.
+
+Manifest
+~~~~~~~~
+
+``make g1250-views`` builds the hand-off folder
+``build/grades/g1250/flow/views``. The manifest of the release build:
+
+.. code-block:: text
+
+   311b7e69ffdfd3b821f9422c6d0f8bb070fe1ab7e8f9634156c92f40a7106df6     35431399  galingale_det.FF.spef
+   311b7e69ffdfd3b821f9422c6d0f8bb070fe1ab7e8f9634156c92f40a7106df6     35431399  galingale_det.SS.spef
+   311b7e69ffdfd3b821f9422c6d0f8bb070fe1ab7e8f9634156c92f40a7106df6     35431399  galingale_det.TT.spef
+   0cc167a81a1442ade0f78741e14d26c868189a1b2bbb9fc13b1e81feca55dc63       105863  galingale_det.func.sdc
+   8093926932b9c39293d4efc6cf079cc5b2e8f86ae6c3c8e4c4e83e0767613aa5     59610712  galingale_det.gds
+   1e4c611c8e9057befb600f2b7ca153a296398b2378a12a0c8b86e3e14bbc8556        38384  galingale_det.lef
+   172c5f9dd8abb7704a114863d6a6a3828449510d485a296517747d80c56a78e9    127879936  galingale_det.odb
+   cc382468b72d05cf8ce9fe44e460b4d04edbfa259f1b89fe9af80ec8fb0910e4     22343479  galingale_det.physical.v
+   71bea2de19f70b55bf7d9b9e42a9b6516b2177507aa3c2a5e152e84e4cbbea47       106017  galingale_det.shift.sdc
+   1359c18792622644717c68bdeef76bd4467e621352ac19b4f6578576e82e2f26      4530793  galingale_det.v
+   f19216c5c43c93b7a53a9f700c15d55f6e22cba23c9226177c1a354d33274c84       589334  galingale_det_FF.lib
+   fa0d3cffd17503b8c8fc7162bff60e2586f21a25280cdd73215571f3d6747d69       581949  galingale_det_SS.lib
+   6702c542f3ef57724cf3f1af1b0e14089ae684737d68213d756cdc58b5316afa       578000  galingale_det_TT.lib
+   52c0b2608594965b5a65c295e98cf7685a8ae435dc24c3907c34fee5f7228fc8          395  leakage.13_droute.rpt
+   918013081a17a4d431a09e7671cf863c0807a1a330918f20839ba99b9db09812          394  leakage.15_final.rpt
+   0d310cd96b8111f2223f91417eb7319f2b6a5324a8ad1f6b2b70e7eced2f67f6          416  vt_mix.13_droute.rpt
+   e9e92f5820e2dfb12b3714715daf1105cd48ad6a28dbcb3780b8ef5eb2641afb          418  vt_mix.15_final.rpt
+
+Figures
+~~~~~~~
+
+From the release run, ``galingale_det_g1250``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit or goal
+     - Release 2.0
+   * - Setup, func at SS
+     - at least 0 at 0.800 ns
+     - +24.9 ps
+   * - Setup, shift at SS
+     - at least 0
+     - +4,573.6 ps
+   * - Hold, both modes, at SS and FF
+     - at least 0, and 10 ps kept for integration
+     - +31.0 ps at SS, +15.2 ps at FF
+   * - Segment time and throughput
+     - at most 7,800 cycles, at least 656 Mb/s
+     - 7,045 cycles, 726.8 Mb/s
+   * - Die area, aspect ratio, pins
+     - release 1.0's (``frozen``, outline goals)
+     - 23,326 um2, 1.4004; 0 changes in ports, pins, pin order and outline
+   * - Standard-cell area
+     - reported
+     - 5,811.4 um2 in 36,359 cells
+   * - Power on the workload at TT
+     - reported
+     - 100.86 mW, 78.11 mW of it in the SRAM models
+   * - Static IR drop
+     - 2% per rail, SRAM power scaled to 1.25 GHz
+     - 1.77% on VDD, 1.08% on VSS
+   * - Leakage at TT, standard cells
+     - reported, before and after recovery
+     - 14.479 uW before, 7.933 uW after
+   * - Vt mix
+     - SLVT at most 32%, RVT at least 30%
+     - SLVT 0.4%, LVT 5.9%, RVT 93.7%
+   * - Mutants caught, faults caught
+     - 85% of 30, 70% of 20 in control logic; every fault
+     - 100% and 75%; 8 of 8
+
+Open at release 2.0
+~~~~~~~~~~~~~~~~~~~
+
+* DRC on every window is not complete: nine draws on the grade's GDS, all
+  passing, checked 136 of the 247 windows, among them 112 of the 116 that
+  hold 100 or more standard cells, and 13 of the 94 without standard cells
+  (``runs/11_grade_g1250.rst``).
+* The static IR drop is read with the block fed over all its M9 pin shapes,
+  and the SRAMs' power is a fakeram estimate. VDD reads 1.77% against 2%,
+  at the east extrinsic regfiles.
+* The abstract and the timing views have not been used at an SoC top.
+* Five control mutants survive in sign-off, as in releases 1.0 and 1.1.

@@ -88,6 +88,39 @@ copies were not kept. The table gives the damage and what the check printed.
      - ``the drc check has no note on how many windows the deck ran``,
        ``windows 3 and 8 both map to (7,4)``, ``the two DEF files route
        every net alike``, ``197 of 247 windows are unchecked``
+   * - Grade constraints (``scripts/grade_sdc.tcl``)
+     - A functional constraint file that sets ``clk_period`` twice; no
+       grade named
+     - ``sets clk_period on 2 lines, not on one``, ``GRADE names no grade``
+   * - Grade design description (``scripts/grade_design.py``)
+     - An overlay with the bench period equal to the target, and one with
+       0.790 ns
+     - ``reg_clk is exactly 5 bench periods of clk``, ``bench period 0.79 ns
+       is not within 1% below the target 0.8 ns``
+   * - Pins from release 1.0's floorplan (``flow/pins.tcl`` with
+       ``pin_source``)
+     - A copy of ``3_pins.def`` without ``clk``; a copy whose M4 pins carry
+       a mask
+     - ``places 227 pins of the 228 signal ports``, ``pin entry not read
+       in ... llr_data[0]``
+   * - Floorplan check, outline item
+     - An overlay with 461 rows in place of 462
+     - ``FAIL  outline ... (frozen: 461 rows of 3267 sites)``
+   * - Hold margin (``make hold-margin``)
+     - A margin of 50 ps on release 1.0's final layout
+     - ``FAIL  hold shift FF: 16.1 ps (at least 50)``, exit 1
+   * - Routed wire occupancy (``scripts/route_density.py``)
+     - An unrouted DEF (``1_floorplan.def``), and an empty file
+     - ``no routed wires on M2 to M7``, ``no units or no NETS section``
+   * - Reset and idle checks on a grade (``make g1250-idle``)
+     - The grade's design description and patched bench on release 1.0's
+       RTL
+     - ``0 passed, 12 failed``
+   * - Clamp faults (``[[fault]]`` entries of ``galingale_det_eco1`` and
+       ``galingale_det_g1250``)
+     - Each of the eight patches of ``tests/faults/llr31``, tried by hand
+       on a copy of the patched tree before sign-off ran them
+     - Each failed all 12 bench runs, with an LLR of -32 or a mismatch
 
 The four-state check also failed once on the real synthesized netlist, when
 the core reset was released before the register domain's. That led to the

@@ -189,6 +189,73 @@ recorded sign-off run.
      - 0
      - 5,766.6
      - ``runs/10_release_1_1.rst``
+   * - 17
+     - ``0138ea4`` with the grade's first flow (uncommitted)
+     - 1.25 GHz grade: first build through GDS and whole sign-off of
+       ``galingale_det_g1250`` (SIGNOFF FAIL: ``frozen``, 164 pins moved;
+       ``record``, no rows)
+     - +27.8
+     - 0
+     - +35.8 / +14.2
+     - 0
+     - 0
+     - 5,881.2
+     - ``runs/11_grade_g1250.rst``
+   * - 18
+     - ``429d270`` with a scratch overlay
+     - 1.25 GHz grade with the core's M6 straps at half pitch, stopped at the
+       leakage recovery (setup below its 25 ps margin)
+     - +18.6 (router, before recovery)
+     - 0
+     - -
+     - 0
+     - -
+     - -
+     - ``runs/11_grade_g1250.rst``
+   * - 19
+     - ``429d270``
+     - 1.25 GHz grade with 1.0's pins, whole sign-off (every check but
+       ``record`` passed)
+     - +31.1
+     - 0
+     - +33.8 / +14.4
+     - 0
+     - 0
+     - 5,822.6
+     - ``runs/11_grade_g1250.rst``
+   * - 20
+     - ``d017968``
+     - 1.25 GHz grade with 1.0's M9 supply pins, whole sign-off, figures
+       recorded (SIGNOFF PASS)
+     - +24.9
+     - 0
+     - +31.0 / +15.2
+     - 0
+     - 0
+     - 5,811.4
+     - ``runs/11_grade_g1250.rst``
+   * - 21
+     - ``d017968``
+     - DRC of run 20's GDS, which is also release 2.0's, seeds 1 to 8
+       (each PASS)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``runs/11_grade_g1250.rst``
+   * - 22
+     - ``e32880b``
+     - releases 1.0, 1.1 and 2.0: ``make signoff`` from a clean clone with
+       ``--release`` (SIGNOFF PASS for all three configurations)
+     - +24.9 (2.0)
+     - 0
+     - +31.0 / +15.2 (2.0)
+     - 0
+     - 0
+     - 5,811.4 (2.0)
+     - ``runs/12_release_2_0.rst``
 
 ``runs/04_checks_seen_to_fail.rst`` records how each of the project's own
 checks was seen to fail on a damaged input, and
