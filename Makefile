@@ -8,11 +8,14 @@ BASE_FINAL_DIR := $(BASE_BUILD)/final
 BASE_SETTINGS := flow/settings.tcl constraints/$(DESIGN).func.sdc
 BASE_FLOW_COMMON := $(BASE_SETTINGS) flow/common.tcl
 
-# A speed grade (GRADE=g1250) runs the same stages in a folder of its own, on
-# release 1.1's patched sources, with its overlay on the flow's settings and its
-# functional constraints written from release 1.0's at the grade's period
+# A variant of the layout runs the same stages in a folder of its own, on release
+# 1.1's patched sources, with its overlay on the flow's settings: the 1.25 GHz
+# grade (GRADE=g1250), whose functional constraints are written from release
+# 1.0's at the grade's period, and the compact outline (GRADE=c65), which keeps
+# release 1.1's constraints and design description
 GRADE ?=
-GRADES := g1250
+GRADES := g1250 c65
+CLOCKED_GRADES := g1250
 ifeq ($(GRADE),)
 BUILD := $(BASE_BUILD)
 RTL := $(DESIGN_FILES)
@@ -26,13 +29,20 @@ BENCH_OUT := build/signoff_bench
 CHECKS := build/checks
 else
 GRADE_DIR := build/grades/$(GRADE)
+ifneq ($(filter $(GRADE),$(CLOCKED_GRADES)),)
 GRADE_SDC := $(GRADE_DIR)/constraints/$(DESIGN).func.sdc
 GRADE_DESIGN := $(GRADE_DIR)/design.json
-BUILD := $(GRADE_DIR)/flow
+else
+GRADE_SDC := constraints/$(DESIGN).func.sdc
+GRADE_DESIGN = $(ECO_DESIGN)
+endif
+# A floorplan other than the variant's own (FLOORPLAN=name) builds in a folder of its own
+FLOORPLAN ?=
+BUILD := $(GRADE_DIR)/flow$(if $(FLOORPLAN),_$(FLOORPLAN))
 RTL = $(ECO_RTL)
 SYNTH_INPUTS = $(ECO_DESIGN) $(ECO_STAMPS)/tree
 SETTINGS := flow/settings.tcl flow/grades/$(GRADE).tcl $(GRADE_SDC)
-DESIGN_DESCRIPTION := $(GRADE_DESIGN)
+DESIGN_DESCRIPTION = $(GRADE_DESIGN)
 SIGNOFF_CONFIG := signoff/$(DESIGN)_$(GRADE).toml
 SIGNOFF_OUT := build/signoff/$(DESIGN)_$(GRADE)
 EARLY_OUT := build/signoff_early_$(GRADE)
@@ -48,6 +58,7 @@ export BUILD_DIR := $(BUILD)
 export NETLIST
 export THREADS
 export GRADE
+export FLOORPLAN
 
 # Release 1.1: the LLR port narrowed to -31 to +31 by a metal-only ECO on the
 # spare cells of release 1.0. The patch goes on a copy of the sources, and the
@@ -224,8 +235,11 @@ timing-routed: $(BUILD)/15_final.odb
 	done; done
 
 # Routed wire occupancy of the final layout over windows of the die, and in the
-# lanes' area (the 5th to 95th percentile of the lanes' placed cells, in um)
-LANES_AREA ?= 54.9 6.2 145.6 118.3
+# lanes' area in um: for release 1.0 the 5th to 95th percentile of the lanes'
+# placed cells, for the compact outline the lanes' band between the sample and
+# window-store RAMs over the core's height
+LANES_AREA_c65 := 49.6 2.2 101.5 118.0
+LANES_AREA ?= $(or $(LANES_AREA_$(GRADE)),54.9 6.2 145.6 118.3)
 route-density: $(FINAL_DIR)/$(DESIGN).gds
 	$(PYTHON) scripts/route_density.py $(FINAL_DIR)/$(DESIGN).def --region $(LANES_AREA)
 
@@ -294,6 +308,10 @@ STAGE ?= 10_detail
 path-classes: $(BUILD)/$(STAGE).odb
 	STAGE=$(STAGE) $(PNR_RUN) scripts/path_classes.tcl 2>&1 | tee $(BUILD)/path_classes.$(STAGE).log | grep -E '^$(STAGE)|^Error'
 
+# Width and fill of the macro columns and the bands between them, at a stage (STAGE)
+floorplan-bands: $(BUILD)/$(STAGE).odb scripts/floorplan_bands.py
+	$(PYTHON) scripts/floorplan_bands.py $(BUILD)/$(STAGE).def --lef $(call flow_setting,$$cell_lefs $$macro_lefs) | tee $(BUILD)/floorplan_bands.$(STAGE).txt
+
 timing: $(BUILD)/10_detail.odb
 	CORNER=SS STAGE=10_detail $(PNR_RUN) flow/report.tcl > $(BUILD)/timing_SS.log 2>&1
 	CORNER=FF STAGE=10_detail $(PNR_RUN) flow/report.tcl > $(BUILD)/timing_FF.log 2>&1
@@ -316,10 +334,12 @@ clean:
 .PHONY: constraints base-final
 ifneq ($(GRADE),)
 constraints: $(GRADE_SDC) $(GRADE_DESIGN)
+ifneq ($(filter $(GRADE),$(CLOCKED_GRADES)),)
 $(GRADE_SDC): $(BASE_SETTINGS) flow/grades/$(GRADE).tcl scripts/grade_sdc.tcl
 	$(TCLSH) scripts/grade_sdc.tcl
 $(GRADE_DESIGN): $(ECO_DESIGN) $(GRADE_SDC) flow/settings.tcl flow/grades/$(GRADE).tcl scripts/grade_design.py
 	$(PYTHON) scripts/grade_design.py $(ECO_DESIGN) --grade $(GRADE) --output $@
+endif
 
 # Release 1.0's pins, which the grade takes, and its final layout, which the
 # grade's sign-off holds the outline and pins to
@@ -367,7 +387,7 @@ ci:
 CHECK_DB ?= $(BUILD)/10_detail.odb
 REPORT_LINES := ^(flavour|group|SLVT|LVT|RVT|SRAM|other|macro|total|PASS|FAIL|Error)
 
-.PHONY: scan-shift xcheck xcheck-netlist vt-mix leakage hold-report hold-margin route-density signoff-scripts
+.PHONY: scan-shift xcheck xcheck-netlist vt-mix leakage hold-report hold-margin route-density signoff-scripts floorplan-bands
 
 SCAN_NETLIST ?= $(BUILD)/$(DESIGN).8_spares.v
 scan-shift: $(SCAN_NETLIST)

@@ -546,3 +546,42 @@ AOI22, OAI22, XOR2 and a DFFHQN flip-flop, all RVT, with every input on the
 group's tie-low cell and every output open. The library has no two-input
 multiplexer, so an AOI22 or OAI22 with the inverter serves as one. The
 instances are named ``spare_NN_KIND`` and are kept off the scan chains.
+
+Compact outline
+~~~~~~~~~~~~~~~
+
+Release 3.0 (``galingale_det_c65``) is the same block, with release 1.1's
+function and its 1.0625 GHz clock, on an outline at 65 percent starting
+utilization instead of 56. Its settings are an overlay on the flow's
+(``flow/grades/c65.tcl``), so releases 1.0 to 2.0 build unchanged.
+
+Release 1.1's netlist holds 5,276 um2 of standard cells after scan
+replacement, so the core needs ``(5,276 + 7,045) / 0.65 = 18,955`` um2. At a
+die ratio of 1.4 with the 2.16 um margin that is 429 rows. The sites are then
+set so that the die is 1.400 times its rounded height: 3,035 sites, a core of
+163.890 x 115.830 um (18,983 um2, 64.9 percent) and a die of 168.210 x
+120.150 um. The die is 3,116 um2 smaller than release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Die
+     - 168.210
+     - 120.150
+     - 20,210
+   * - Core
+     - 163.890
+     - 115.830
+     - 18,983
+
+The ports stand on the same edges and in the same order along each edge as in
+release 1.0, so that an SoC's top-level wiring carries over. Each pin keeps
+its layer, size and distance from its edge, and its position along the edge
+is release 1.0's scaled by the edge's length (0.931 on both) and set on the
+layer's 48 nm track grid. Release 1.0 has some scan pins one track apart, and
+these move on to two tracks from their neighbour, keeping their order. The M9
+supply pins follow the derivative's own mesh.

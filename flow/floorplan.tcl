@@ -36,10 +36,10 @@ set r $aspect_ratio
 set rule_height [expr {(2.0 * $m * ($r + 1) + sqrt(pow(2.0 * $m * ($r + 1), 2) - 4 * $r * (4 * $m * $m - $core_target))) / (2 * $r)}]
 set row_height 0.27
 set site_width 0.054
-puts [format "the 56%% rule gives %d rows of %d sites" \
+puts [format "the rule at %.0f%% gives %d rows of %d sites" [expr {100 * $utilization}] \
     [expr {round(($rule_height - 2 * $m) / $row_height)}] [expr {round(($r * $rule_height - 2 * $m) / $site_width)}]]
 
-# Use the frozen outline
+# Use the outline of the settings
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $m}]

@@ -70,4 +70,20 @@ stack $window $x R0
 set lanes_east $x
 puts [format "lane area between the sample and window-store RAMs: %.1f um wide" [expr {$lanes_east - $lanes_west}]]
 
+# Thin out the cells in front of the window-store RAMs' pin edge, where the
+# lanes' words reach their pins. The blockage stops short of the rows' end cells,
+# which the legalizer refuses under any blockage.
+set pin_channel_edge 1.0
+if {[llength $pin_channel_blockage]} {
+    lassign $pin_channel_blockage depth density
+    set east [expr {$lanes_east - $macro_halo - $pin_channel_edge}]
+    set south [um [[[lindex $window 0] getBBox] yMin]]
+    set north [um [[[lindex $window 1] getBBox] yMax]]
+    set dbu [[ord::get_db] getDbuPerMicron]
+    set blockage [odb::dbBlockage_create [ord::get_db_block] [expr {round(($east - $depth) * $dbu)}] [expr {round($south * $dbu)}] \
+        [expr {round($east * $dbu)}] [expr {round($north * $dbu)}]]
+    $blockage setMaxDensity $density
+    puts [format "placement blockage at %.0f%% from x %.3f to %.3f um, y %.3f to %.3f um" $density [expr {$east - $depth}] $east $south $north]
+}
+
 save_stage 2_macros

@@ -41,10 +41,78 @@ proc def_pins {path} {
     return $found
 }
 
-# A grade that keeps another layout's slot takes every signal pin from its DEF
+# Die of a DEF in um
+proc def_die {path} {
+    set source [open $path]
+    set text [read $source]
+    close $source
+    if {![regexp {UNITS DISTANCE MICRONS ([0-9]+) ;} $text -> dbu] ||
+        ![regexp {\nDIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \) ;} $text -> width height]} {
+        error "$path gives no die area from the origin"
+    }
+    list [expr {double($width) / $dbu}] [expr {double($height) / $dbu}]
+}
+
+# Pins of another layout on this die: each keeps its edge, its distance from that
+# edge and its order along it, and its position along the edge is scaled with the
+# edge's length and set on the layer's track grid. A pin that would stand closer
+# than two tracks to the one before it along its edge moves on to two tracks.
+proc scale_pins {pins source_width source_height} {
+    global die_width die_height pitch offset
+    set along_edge {}
+    foreach {name layer x y width height} $pins {
+        set gaps [list west $x east [expr {$source_width - $x}] south $y north [expr {$source_height - $y}]]
+        set edge [lindex [lsort -real -index 1 -stride 2 $gaps] 0]
+        if {$edge in {west east}} {
+            set source_along $y
+            set across [expr {$edge eq "west" ? $x : $die_width - ($source_width - $x)}]
+            set scale [expr {$die_height / $source_height}]
+        } else {
+            set source_along $x
+            set across [expr {$edge eq "south" ? $y : $die_height - ($source_height - $y)}]
+            set scale [expr {$die_width / $source_width}]
+        }
+        dict lappend along_edge $edge [list $name $layer $source_along $across $width $height $scale]
+    }
+    set placed {}
+    dict for {edge entries} $along_edge {
+        set previous ""
+        set moved 0
+        foreach entry [lsort -real -index 2 $entries] {
+            lassign $entry name layer source_along across width height scale
+            set along [expr {$offset + round(($source_along * $scale - $offset) / $pitch) * $pitch}]
+            if {$previous ne "" && $along < $previous + 2 * $pitch - 1e-6} {
+                set along [expr {$previous + 2 * $pitch}]
+                incr moved
+            }
+            set previous $along
+            if {$edge in {west east}} {
+                lappend placed $name $layer $across $along $width $height
+            } else {
+                lappend placed $name $layer $along $across $width $height
+            }
+        }
+        set length [expr {$edge in {west east} ? $die_height : $die_width}]
+        if {$previous > $length - 1.0} {
+            error [format "the pins of the %s edge reach %.3f um of its %.3f um" $edge $previous $length]
+        }
+        puts [format "%s edge: %d pins in the source's order, %d moved on to two tracks from the one before" \
+            $edge [llength $entries] $moved]
+    }
+    return $placed
+}
+
+# A layout that keeps another layout's slot, or its edges and pin order, takes
+# every signal pin from its DEF
 if {$pin_source ne ""} {
+    set pins [def_pins $pin_source]
+    if {$pin_scaled} {
+        set pitch 0.048
+        set offset 0.012
+        set pins [scale_pins $pins {*}[def_die $pin_source]]
+    }
     set count 0
-    foreach {name layer x y width height} [def_pins $pin_source] {
+    foreach {name layer x y width height} $pins {
         place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
         incr count
     }

@@ -84,6 +84,9 @@ set sample_channel 20.0
 set extrinsic_channel 20.0
 set stack_gap 1.08
 set back_gap 1.08
+# Partial placement blockage in front of the window-store RAMs' pin edge, as its
+# depth in um and the highest cell density in percent; empty for none
+set pin_channel_blockage {}
 # The east extrinsic column stands one site in from the core edge. At the edge, an
 # M5 track runs through the middle of every pin, and the router stacks vias on it
 # that break the spacing rules; one site further west the tracks clear the pins.
@@ -93,6 +96,9 @@ set extrinsic_edge_inset 0.054
 set pin_hor_layer M4
 set pin_ver_layer M5
 set pin_source ""
+# With pin_scaled set, the pins of pin_source keep their edges and their order
+# along each edge, and their positions follow the edges' lengths
+set pin_scaled 0
 
 # Routing layers
 set min_signal_layer M2
