@@ -16,6 +16,7 @@ BASE_FLOW_COMMON := $(BASE_SETTINGS) flow/common.tcl
 GRADE ?=
 GRADES := g1250 c65
 CLOCKED_GRADES := g1250
+SLOT_GRADES := g1250
 ifeq ($(GRADE),)
 BUILD := $(BASE_BUILD)
 RTL := $(DESIGN_FILES)
@@ -243,6 +244,22 @@ LANES_AREA ?= $(or $(LANES_AREA_$(GRADE)),54.9 6.2 145.6 118.3)
 route-density: $(FINAL_DIR)/$(DESIGN).gds
 	$(PYTHON) scripts/route_density.py $(FINAL_DIR)/$(DESIGN).def --region $(LANES_AREA)
 
+# Supply pins of the abstract (VDD and VSS, every shape on its layer) against
+# release 1.0's, for a layout that takes 1.0's slot. Sign-off's frozen check
+# covers only the signal pins.
+supply-pins: $(VIEWS_MANIFEST) $(BASE_BUILD)/views/$(DESIGN).manifest
+	$(PYTHON) scripts/supply_pins.py $(BASE_BUILD)/views/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).lef
+
+# Congestion map of the global routes: the guides' demand over the track
+# capacity of each gcell, with the figures inside the lanes' area
+$(BUILD)/12_groute.guide: $(BUILD)/12_groute.odb scripts/write_guides.tcl $(FLOW_COMMON)
+	STAGE=12_groute GUIDES=$@ $(PNR_RUN) scripts/write_guides.tcl > $(BUILD)/12_groute.guide.log 2>&1 || { tail -20 $(BUILD)/12_groute.guide.log; exit 1; }
+
+congestion-map: $(BUILD)/12_groute.guide scripts/congestion_map.py
+	$(PYTHON) scripts/congestion_map.py $(BUILD)/12_groute.guide $(BUILD)/12_groute.def $(BUILD)/12_groute.congestion.png \
+	  --lef $(call flow_setting,$$macro_lefs) --region $(LANES_AREA) > $(BUILD)/12_groute.congestion.txt || { cat $(BUILD)/12_groute.congestion.txt; exit 1; }
+	@grep -E '^(measure|share|worst|region|image)' $(BUILD)/12_groute.congestion.txt
+
 # Hold of the final layout in each mode at SS and FF, against the margin kept
 # for integration
 HOLD_MIN ?= 10
@@ -268,6 +285,7 @@ signoff: $(FINAL_DIR)/$(DESIGN).gds $(VIEWS_MANIFEST) $(GRADE_DESIGN) base-final
 	@status=0; \
 	  $(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
 	  $(MAKE) --no-print-directory signoff-scripts || status=1; \
+	  if [ -n "$(filter $(GRADE),$(SLOT_GRADES))" ]; then $(MAKE) --no-print-directory supply-pins || status=1; fi; \
 	  exit $$status
 endif
 
@@ -348,6 +366,9 @@ $(BASE_BUILD)/3_pins.def: FORCE
 
 base-final:
 	$(MAKE) --no-print-directory GRADE= $(BASE_BUILD)/15_final.odb
+
+$(BASE_BUILD)/views/$(DESIGN).manifest: FORCE
+	@$(MAKE) --no-print-directory GRADE= $@
 endif
 $(foreach grade,$(GRADES),$(grade)-%): FORCE
 	$(MAKE) --no-print-directory GRADE=$(firstword $(subst -, ,$@)) $(patsubst $(firstword $(subst -, ,$@))-%,%,$@)
@@ -387,7 +408,7 @@ ci:
 CHECK_DB ?= $(BUILD)/10_detail.odb
 REPORT_LINES := ^(flavour|group|SLVT|LVT|RVT|SRAM|other|macro|total|PASS|FAIL|Error)
 
-.PHONY: scan-shift xcheck xcheck-netlist vt-mix leakage hold-report hold-margin route-density signoff-scripts floorplan-bands
+.PHONY: scan-shift xcheck xcheck-netlist vt-mix leakage hold-report hold-margin route-density signoff-scripts supply-pins floorplan-bands
 
 SCAN_NETLIST ?= $(BUILD)/$(DESIGN).8_spares.v
 scan-shift: $(SCAN_NETLIST)
