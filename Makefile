@@ -408,7 +408,7 @@ ci:
 CHECK_DB ?= $(BUILD)/10_detail.odb
 REPORT_LINES := ^(flavour|group|SLVT|LVT|RVT|SRAM|other|macro|total|PASS|FAIL|Error)
 
-.PHONY: scan-shift xcheck xcheck-netlist vt-mix leakage hold-report hold-margin route-density signoff-scripts supply-pins floorplan-bands
+.PHONY: scan-shift xcheck xcheck-netlist vt-mix leakage hold-report hold-margin route-density signoff-scripts supply-pins congestion-map floorplan-bands
 
 SCAN_NETLIST ?= $(BUILD)/$(DESIGN).8_spares.v
 scan-shift: $(SCAN_NETLIST)
