@@ -1,4 +1,4 @@
-# Setup misses of a stage by path class
+# Setup endpoints of a stage by path class
 
 source flow/common.tcl
 
@@ -16,10 +16,12 @@ set path_classes {
     sram {\.u_ram\.u_macro|fakeram|fakeregfile}
 }
 
-# Count the missed endpoints of each class, with the worst and the total slack
+# Count the endpoints of each class below the slack bound (SLACK_MAX in ps, 0 for
+# the misses), with the worst and the total slack
+set slack_max [expr {[info exists ::env(SLACK_MAX)] ? $::env(SLACK_MAX) : 0}]
 proc report_path_classes {label} {
-    global path_classes
-    set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+    global path_classes slack_max
+    set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $slack_max]
     set counts {}
     set worst {}
     set total {}
@@ -44,7 +46,7 @@ proc report_path_classes {label} {
         }
         dict set total $class [expr {[dict exists $total $class] ? [dict get $total $class] + $slack : $slack}]
     }
-    puts "$label: [llength $ends] setup endpoints missed"
+    puts "$label: [llength $ends] setup endpoints below $slack_max ps"
     foreach class [lsort [dict keys $counts]] {
         puts [format "%s class %-24s %5d endpoints, worst %7.1f ps, total %9.1f ps" $label $class \
             [dict get $counts $class] [dict get $worst $class] [dict get $total $class]]

@@ -53,6 +53,12 @@ dict for {name value} [dict get $floorplans $floorplan] {
 set m8_pitch [expr {$mesh_pitch / 2}]
 set m8_strap {-width 1.6 -spacing 1.0 -offset 3.0}
 
+# The M7 and M9 mesh moves 3 um east of release 1.0's, so that a VDD and a VSS
+# strap of each cross both regfile columns. At 1.0's offset no VSS strap crossed
+# them on this core, and VSS dropped 2.10% at the east column.
+set mesh_strap {-width 1.6 -spacing 2.0 -offset 5.0}
+set m7_strap {-width 0.544 -spacing 2.528 -offset 5.528}
+
 # Threshold voltage recovery: the worst setup and hold slack of each corner is
 # kept as the recovery found it
 set vt_keep_slack 1
