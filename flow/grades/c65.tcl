@@ -36,10 +36,14 @@ set pin_scaled 1
 #       of the macro columns
 #   F2: F1 with a partial placement blockage in front of the window-store RAMs'
 #       pin edge, where F1's first routes were tightest (117% at x 99.2 to 101.5 um)
+#   F3: F2 with a placement density of 0.70. At 0.62 the placer found the free area
+#       too small, spread every cell at a uniform 0.63 into the strips around the
+#       macro columns, and the global routes grew 20% longer than release 1.0's
 set floorplans {
     F0 {sample_channel 20.0 extrinsic_channel 20.0}
     F1 {sample_channel 14.0 extrinsic_channel 13.5}
     F2 {sample_channel 14.0 extrinsic_channel 13.5 pin_channel_blockage {6.0 50}}
+    F3 {sample_channel 14.0 extrinsic_channel 13.5 pin_channel_blockage {6.0 50} place_density 0.70}
 }
 set floorplan F2
 if {[info exists ::env(FLOORPLAN)] && $::env(FLOORPLAN) ne ""} {
