@@ -14,6 +14,21 @@ galingale_det,setup_slack_ns,0.02867
 galingale_det,synth_cells,30107
 galingale_det,timed_endpoints,35956
 galingale_det,wire_length_um,220236
+galingale_det_c65,bench_segment_cycles,7045
+galingale_det_c65,cell_area_um2,5844.96
+galingale_det_c65,core_area_um2,18983.4
+galingale_det_c65,die_area_um2,20210.4
+galingale_det_c65,die_aspect_ratio,1.4
+galingale_det_c65,excepted_endpoints,1038
+galingale_det_c65,exceptions,20
+galingale_det_c65,hold_slack_ns,0.013451
+galingale_det_c65,max_delays_ns,14.941
+galingale_det_c65,period_ns,0.941
+galingale_det_c65,power_mw,86.6978
+galingale_det_c65,setup_slack_ns,0.041762
+galingale_det_c65,synth_cells,30053
+galingale_det_c65,timed_endpoints,35956
+galingale_det_c65,wire_length_um,277861
 galingale_det_eco1,bench_segment_cycles,7045
 galingale_det_eco1,cell_area_um2,5766.62
 galingale_det_eco1,core_area_um2,22006.4
