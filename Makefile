@@ -244,6 +244,11 @@ LANES_AREA ?= $(or $(LANES_AREA_$(GRADE)),54.9 6.2 145.6 118.3)
 route-density: $(FINAL_DIR)/$(DESIGN).gds
 	$(PYTHON) scripts/route_density.py $(FINAL_DIR)/$(DESIGN).def --region $(LANES_AREA)
 
+# Pin positions of a layout that keeps release 1.0's pin order, beside 1.0's,
+# for the integration notes
+pin-table: $(FINAL_DIR)/$(DESIGN).gds scripts/pin_table.py
+	$(PYTHON) scripts/pin_table.py $(FINAL_DIR)/$(DESIGN).def --reference $(BASE_FINAL_DIR)/$(DESIGN).def --output doc/pins_$(GRADE).csv
+
 # Supply pins of the abstract (VDD and VSS, every shape on its layer) against
 # release 1.0's, for a layout that takes 1.0's slot. Sign-off's frozen check
 # covers only the signal pins.
@@ -408,7 +413,7 @@ ci:
 CHECK_DB ?= $(BUILD)/10_detail.odb
 REPORT_LINES := ^(flavour|group|SLVT|LVT|RVT|SRAM|other|macro|total|PASS|FAIL|Error)
 
-.PHONY: scan-shift xcheck xcheck-netlist vt-mix leakage hold-report hold-margin route-density signoff-scripts supply-pins congestion-map floorplan-bands
+.PHONY: scan-shift xcheck xcheck-netlist vt-mix leakage hold-report hold-margin route-density signoff-scripts supply-pins congestion-map floorplan-bands pin-table
 
 SCAN_NETLIST ?= $(BUILD)/$(DESIGN).8_spares.v
 scan-shift: $(SCAN_NETLIST)
