@@ -337,3 +337,85 @@ run of all three configurations (``runs/12_release_2_0.rst``).
      - Run 20: ``sdc`` 21 of 21 (period 0.800 ns, target met), setup
        +24.9 ps at SS. The views of releases 1.0 and 1.1, rebuilt with the
        overlay in the flow, equal their manifests in every sum.
+
+Release 3.0: the compact outline
+--------------------------------
+
+The plan's section on the compact outline was reviewed against the
+requirements, the whole plan, both limits files and the project's
+floorplan, macro, pin and grid scripts and run records. Each fault below
+was shown with a failing case, and the plan was fixed for each. The
+derivative's configuration is ``signoff/galingale_det_c65.toml``, and its
+record is ``runs/13_compact_c65.rst``. Run 26 is its whole sign-off, which
+recorded its figures and ended in SIGNOFF PASS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 24 20 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - D1
+     - With the macro script's rules kept, the lanes' band takes the whole
+       width loss and falls from 51.9 to 39.4 um, and the lane logic would
+       fill 103% of its rows before the clock tree and hold buffers.
+     - high
+     - A west-to-east budget: the band keeps about 1.0's width and fill,
+       and the width comes from the sample and extrinsic channels, sized
+       from their logic, with the rest of it in the strips north and south
+       of the macro columns.
+     - The derivative's floorplan record, with each band's width and fill
+       and the global-route gate.
+     - Run 23: F0 (1.0's rules) filled its 39.4 um band to 57.7%, because
+       the placer moved lane logic into both channels (55%). The chosen
+       floorplan keeps the band at 51.9 um (60.9% against 1.0's 55.1%),
+       with channels of 14.0 and 13.5 um at 19% and 31%.
+   * - D2
+     - The global-route gate could not be measured: routed occupancy
+       exists only after detailed routing, and 1.0's peak was not on
+       record.
+     - medium
+     - Pass at global route with no overflow, at most 1% of the die above
+       100% in the first routes and +5 ps of setup after the repair; the
+       peak recorded beside the grade's 114%; routed occupancy compared
+       after detailed routing.
+     - The derivative's stage table and congestion figures in its record.
+     - Runs 23 and 26: no overflow, 0.7% above 100%, tightest 116%
+       (release 1.0: 0.8% and 115%, the grade 114%), +35.2 ps after the
+       repair. Routed occupancy in the lanes' band is compared with 1.0's
+       layer by layer.
+   * - D3
+     - The IR fallback named M5 or M6 straps over single regions, which
+       the grid generator cannot build.
+     - low
+     - Start from release 2.0's dense M8. The known further step is M6 at
+       half pitch over the core.
+     - Sign-off's ``ir`` on the derivative.
+     - Run 25 (2.0's M8 on 1.0's mesh offset) failed ``ir`` with 2.10% on
+       VSS, because no VSS strap crossed the regfile columns. Moving the
+       mesh 3 um east gave 1.01% on VDD and 1.02% on VSS in run 26,
+       without M6 straps.
+   * - D4
+     - The pin-edge wording would have moved ``reg_clk`` and ``reg_rst_n``
+       south, and ``frozen``'s ``pin_order`` would fail.
+     - low
+     - ``reg_clk`` and ``reg_rst_n`` north in the register port's group,
+       the core clock, reset and test ports south.
+     - Sign-off's ``frozen`` (ports and pin order against release 1.0's
+       final DEF).
+     - The pins keep release 1.0's edges and order along each edge.
+       ``frozen`` passes in runs 24 to 26.
+   * - D5
+     - Reusing release 1.1's design description would break once the
+       derivative patched its RTL.
+     - low
+     - With an RTL patch of its own, the derivative gets its own design
+       description, written from 1.1's as 2.0's is.
+     - Sign-off's ``design``, ``bench`` and ``rtl`` on the derivative.
+     - The derivative needed no RTL patch, so it builds release 1.1's
+       patched copy and names 1.1's design description. ``design``,
+       ``bench`` and ``rtl`` pass in run 26.

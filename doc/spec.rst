@@ -585,3 +585,17 @@ is release 1.0's scaled by the edge's length (0.931 on both) and set on the
 layer's 48 nm track grid. Release 1.0 has some scan pins one track apart, and
 these move on to two tracks from their neighbour, keeping their order. The M9
 supply pins follow the derivative's own mesh.
+
+The core loses 12.5 um of width against release 1.0, and the lanes' band
+keeps its 51.9 um. The width comes out of the two channels, sized from the
+logic that they hold: the sample channel is 14.0 um and the extrinsic
+channel 13.5 um wide, and the rest of the packer's and the drain's logic
+stands in the strips north and south of the macro columns. In front of the
+window-store RAMs' pin edge, where the lanes' words enter the RAMs, a
+partial placement blockage 6 um deep keeps the cells to at most half of the
+sites over the RAMs' height, so that the words have routing room. The pin
+edges face no macro closer than 13.5 um.
+
+The power grid is release 1.0's with M8 straps at twice the mesh's density,
+and the M7 and M9 mesh stands 3 um further east. At release 1.0's offset no
+VSS strap of the mesh crosses either regfile column of the narrower core.

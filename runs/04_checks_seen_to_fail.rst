@@ -121,6 +121,31 @@ copies were not kept. The table gives the damage and what the check printed.
      - Each of the eight patches of ``tests/faults/llr31``, tried by hand
        on a copy of the patched tree before sign-off ran them
      - Each failed all 12 bench runs, with an LLR of -32 or a mismatch
+   * - Supply pins against release 1.0's (``make g1250-supply-pins``,
+       ``scripts/supply_pins.py``)
+     - An abstract of the 1.25 GHz grade's first M8 pattern (commit
+       ``429d270``'s overlay, built through ``6_grid`` in a worktree),
+       against release 1.0's final LEF
+     - ``only in the reference: M9 6.960 2.151 8.560 127.360``, ``only in
+       the candidate: M9 6.960 2.151 8.560 126.909``, ``FAIL: supply pins
+       differ in 1 place``, exit 1. The current pattern's abstract passes
+   * - Scaled pins (``flow/pins.tcl`` with ``pin_scaled``)
+     - Release 1.0's pins on the compact die, where six scan pins stand one
+       track apart, before the move to two tracks was written
+     - ``scan_in[15] stands 0.048 um from scan_in[14] on the south edge,
+       less than two tracks``
+   * - Bands of a floorplan (``scripts/floorplan_bands.py``)
+     - A DEF cut off inside its components, and the compact outline's DEF
+       with the macro LEFs alone
+     - ``no COMPONENTS section``, ``TAPCELL_ASAP7_75t_R of
+       PHY_EDGE_ROW_0_Left_330 is in no LEF given``, exit 1
+   * - Pin table (``scripts/pin_table.py``)
+     - A DEF cut off before its pins, and a DEF with ``smp_valid`` renamed
+     - ``no units, die area from the origin or PINS section``, ``the
+       reference has no pin smp_valid_renamed (1 missing)``, exit 1
+   * - Congestion map (``scripts/congestion_map.py``)
+     - A guide file cut off inside a net
+     - ``unparsed line: 14307``, exit 1
 
 The four-state check also failed once on the real synthesized netlist, when
 the core reset was released before the register domain's. That led to the
