@@ -18,7 +18,10 @@ below are release 1.0's (run 13) unless they name release 1.1. Release
 1.1's figures are in ``doc/releases.rst``, and its views are described in
 `Views of each release`_. Release 2.0 is the 1.25 GHz grade of the same
 block, in the same slot (`Speed grades`_). Its release run is run 22 (commit
-``e32880b``), in which all three releases ended in SIGNOFF PASS.
+``e32880b``), in which all three releases ended in SIGNOFF PASS. Release 3.0
+is release 1.1's block on a smaller die with its own slot (`Compact
+outline`_). Its release run is run 28 (commit ``9e4ce7f``), in which all four
+releases ended in SIGNOFF PASS.
 
 Views
 -----
@@ -208,6 +211,93 @@ spread over the register clock pins:
 The SoC's top must meet the grade's tighter port budgets and these insertion
 delays, and its supply must carry the
 grade's 100.9 mW on the workload (release 1.1: 86.0 mW).
+
+Compact outline
+~~~~~~~~~~~~~~~
+
+Release 3.0 (``galingale_det_c65``) is the 1.0625 GHz block of release 1.1
+on a smaller die, for SoCs whose die cost cannot carry release 1.0's slot.
+Its function, clocks, port budgets, constraints and testbench are release
+1.1's. Figures are from run 26 (``runs/13_compact_c65.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 3.0
+   * - Die
+     - 180.738 x 129.060 um (23,326 um2)
+     - 168.210 x 120.150 um (20,210 um2)
+   * - Core, inside a 2.16 um margin
+     - 176.418 x 124.740 um
+     - 163.890 x 115.830 um
+   * - Setup at SS in ``func``, hold at SS and FF
+     - +28.7 ps, +34.8 ps and +16.1 ps
+     - +41.8 ps, +39.1 ps and +13.5 ps
+   * - Power on the workload
+     - 86.0 mW
+     - 86.7 mW
+   * - Static IR drop, VDD and VSS
+     - 1.69%, 1.00%
+     - 1.01%, 1.02%
+
+An SoC with four instances saves 12,462 um2. The ports stand on the same
+edges and in the same order along each edge as in release 1.0, so the
+top-level wiring and netlist carry over. Each pin keeps its layer and size,
+and its position along the edge is release 1.0's scaled by 0.931 and set
+on the 48 nm track grid, at least two tracks from its neighbours.
+``doc/pins_c65.csv`` lists every pin's position beside release 1.0's (it is
+written by ``make c65-pin-table`` from the final DEF). The pins' origin rule
+is the one below for release 1.0, with the compact die's width and height.
+
+The M7 and M9 mesh stands 3 um east of release 1.0's, so that both rails
+cross the regfile columns, and its M9 supply pins are the derivative's own
+(15 for each rail, 1.6 um wide, on a 10.8 um pitch, the first VSS strap
+centred at x = 7.16 um and the first VDD strap at 10.76 um). The M8 straps stand at release 2.0's density.
+
+Every view of release 3.0 is written from its own layout, so take its views
+together:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 3.0 against release 1.1
+   * - ``galingale_det.lef``
+     - A 168.210 x 120.150 um macro with the same pins on the same edges in
+       the same order, at the positions of ``doc/pins_c65.csv``. The M9
+       supply pins and the M8 obstructions follow the derivative's grid
+   * - ``galingale_det.func.sdc``, ``galingale_det.shift.sdc``
+     - The same constraints, with reference registers of the derivative's
+       own netlist
+   * - Liberty at SS, TT and FF, SPEF, netlists, GDS, database
+     - The derivative's own timing, netlist and layout
+   * - ``vt_mix.*.rpt``, ``leakage.*.rpt``
+     - The derivative's own recovery
+
+From ``make c65-clock-report`` in runs 26 and 28, the mean insertion delay
+of ``clk`` is 317.5 ps at SS, 221.7 ps at TT and 168.2 ps at FF, and that of
+``reg_clk`` 194.2, 133.5 and 99.3 ps. The four extrinsic regfiles take their
+clock 14.8 to 39.3 ps ahead of their flip-flops at FF, less than the 60 ps
+of the other releases, and their inputs carry 50 hold buffers instead.
+
+Choosing a release
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - You need
+     - Take
+   * - The LLR port at -31 to +31, at 1.0625 GHz, in release 1.0's slot
+     - Release 1.1 (``galingale_det_eco1``)
+   * - 727 Mb/s at 1.25 GHz, in release 1.0's slot and pins
+     - Release 2.0 (``galingale_det_g1250``)
+   * - Release 1.1's function and clock on the smallest die
+     - Release 3.0 (``galingale_det_c65``), with its own slot
+   * - The LLR port down to -32
+     - Release 1.0 (``galingale_det``)
 
 Outline and placement
 ---------------------

@@ -307,7 +307,8 @@ Manifest
 ~~~~~~~~
 
 ``make g1250-views`` builds the hand-off folder
-``build/grades/g1250/flow/views``. The manifest of the release build:
+``build/grades/g1250/flow/views``. The manifest of the release build, which
+the release run of 3.0 (run 28) built again with all 17 sums equal:
 
 .. code-block:: text
 
@@ -386,3 +387,135 @@ Open at release 2.0
   at the east extrinsic regfiles.
 * The abstract and the timing views have not been used at an SoC top.
 * Five control mutants survive in sign-off, as in releases 1.0 and 1.1.
+
+Release 3.0
+-----------
+
+Release 3.0 is commit ``9e4ce7f``. It adds the compact outline of the
+block: release 1.1's function and 1.0625 GHz clock, laid out again on a
+die of 168.210 x 120.150 um at 65% starting utilization, with release
+1.0's ports on the same edges and in the same order. The release run (run
+28 in ``runs/index.rst``) is ``make signoff`` from a clean clone of that
+commit with the release bars. All four configurations, ``galingale_det``
+(release 1.0), ``galingale_det_eco1`` (release 1.1),
+``galingale_det_g1250`` (release 2.0) and ``galingale_det_c65`` (release
+3.0), ended in SIGNOFF PASS with nothing on a pending list. Its excerpt is
+``runs/14_release_3_0.rst``, and the derivative's record is
+``runs/13_compact_c65.rst``.
+
+The derivative
+~~~~~~~~~~~~~~
+
+* ``flow/grades/c65.tcl`` is an overlay on ``flow/settings.tcl`` that the
+  same stage scripts read when ``GRADE=c65`` is set. It holds the outline
+  (429 rows of 3,035 sites) and its starting utilization, which the
+  floorplan check holds, release 1.0's pins with positions scaled to the
+  compact edges, the floorplans tried with F2 as the default, release 2.0's
+  dense M8 straps, the M7 and M9 mesh 3 um east of release 1.0's, and a
+  leakage recovery that gives back no slack.
+* The constraints and the design description are release 1.1's, and so is
+  the RTL. No RTL patch was needed.
+* ``signoff/galingale_det_c65.toml`` includes the derivative's locked
+  limits (release 1.0's with the die area at 20,220 um2), the shared
+  macros, scan and crossings, release 1.0's modes and the clamp's faults.
+  Its ``frozen`` table holds release 1.0's ports and pin order.
+
+What the SoC sees
+~~~~~~~~~~~~~~~~~
+
+* The same ports, protocol, register map, clocks and port budgets as
+  release 1.1.
+* A die of 168.210 x 120.150 um (20,210 um2, 3,116 um2 less than release
+  1.0's), with the pins in release 1.0's order at the positions of
+  ``doc/pins_c65.csv``, and M9 supply pins on its own mesh
+  (``doc/integration.rst``). Every view is the derivative's own.
+
+Manifest
+~~~~~~~~
+
+``make c65-views`` builds the hand-off folder
+``build/grades/c65/flow/views``. The manifest of the release build:
+
+.. code-block:: text
+
+   ae26c171881bede451661e4df55739bca087a3ad8fef22f217d1cc9e285613f7     41378171  galingale_det.FF.spef
+   ae26c171881bede451661e4df55739bca087a3ad8fef22f217d1cc9e285613f7     41378171  galingale_det.SS.spef
+   ae26c171881bede451661e4df55739bca087a3ad8fef22f217d1cc9e285613f7     41378171  galingale_det.TT.spef
+   52cd855dd5594f8dac2e074722677af5a56240005d1bd19591a9263b913f2c0d       112085  galingale_det.func.sdc
+   01b0a3fe77eaf987ed70af6bb09b68de91a074e917bd7e7d88edf087f1ed3688     48373578  galingale_det.gds
+   904226e143dc61c4df03338b89f985ae990f8dba93365eded51abdf9a4b68025        38026  galingale_det.lef
+   ef1b5c86662b98ae0ef713def25b20f981a3f87aa235dfdaa8fdc8e993dd7422     87762267  galingale_det.odb
+   4ea084a912e5b4898b93cbfc991e748b518baa379acc5e4bd9d6bba938e883f0     11089348  galingale_det.physical.v
+   c42c2b59b38baa70056d86fdab9d8c3d812aa124b7cd8c551c81fc5398e87198       112239  galingale_det.shift.sdc
+   40760f7ad401ed686575c8be7dd765be5d73910a92ca52331f155077e742a605      4581879  galingale_det.v
+   cbfb4a52bb9ea7572f271202cb8936479f377126f3f7a29a750ae41ddd4e3030       619367  galingale_det_FF.lib
+   95a17ab0c7f6f4ed05dd74af807bb8eb5ce36cf6982d07aeaf986ae82f5f67f2       599321  galingale_det_SS.lib
+   c49e8f1397efcaaa4fffe6f84509c1216af5215d2ccdfb2b815d2700208db00a       607613  galingale_det_TT.lib
+   ca727f6f910cba0bf2668b7799fe0d5680a5d4b2ce21ddc18119ad212178829a          395  leakage.13_droute.rpt
+   52b3b4f81666e8ec56449ddda315ce63eddcfe035bb162d01fd3d47acd896526          394  leakage.15_final.rpt
+   ef9c985fc18f7c1a7d18618ea1e610ef67d113a467216d675363b59a3ff12430          416  vt_mix.13_droute.rpt
+   69ae8ec5e1400eab79550e523d887a55225505c7822cee6782be2fabf57323c0          417  vt_mix.15_final.rpt
+
+Figures
+~~~~~~~
+
+From the release run, ``galingale_det_c65``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit or goal
+     - Release 3.0
+   * - Setup, func at SS
+     - at least 0 at 0.941 ns
+     - +41.8 ps
+   * - Setup, shift at SS
+     - at least 0
+     - +4,602.6 ps
+   * - Hold, both modes, at SS and FF
+     - at least 0, and 10 ps kept for integration
+     - +39.1 ps at SS, +13.5 ps at FF
+   * - Segment time
+     - at most 7,800 cycles
+     - 7,045 cycles
+   * - Die area, aspect ratio, pins
+     - at most 20,220 um2, 1.39 to 1.41, release 1.0's ports and pin order
+       (``frozen``)
+     - 20,210 um2, 1.400; 0 changes in ports and pin order
+   * - Standard-cell area
+     - reported
+     - 5,845.0 um2 in 36,596 cells, 68.13% of the core with the macros
+   * - Power on the workload at TT
+     - reported
+     - 86.70 mW, 66.52 mW of it in the SRAM models
+   * - Static IR drop
+     - 2% per rail
+     - 1.01% on VDD, 1.02% on VSS
+   * - Leakage at TT, standard cells
+     - reported, before and after recovery
+     - 22.924 uW before, 5.391 uW after
+   * - Vt mix
+     - SLVT at most 32%, RVT at least 30%
+     - SLVT 0.1%, LVT 3.1%, RVT 96.8%
+   * - Mutants caught, faults caught
+     - 85% of 30, 70% of 20 in control logic; every fault
+     - 100% and 75%; 8 of 8
+
+Open at release 3.0
+~~~~~~~~~~~~~~~~~~~
+
+* DRC on every window is not complete: ten draws on the derivative's GDS,
+  all passing, checked 134 of the 221 windows, among them 109 of the 113
+  that hold 100 or more standard cells, and 12 of the 87 without standard
+  cells (``runs/13_compact_c65.rst``).
+* The four extrinsic regfiles' clocks lead their flip-flops by 14.8 to
+  39.3 ps at FF instead of about 60 ps, and their clock-pin slew reaches
+  71.8 ps at TT against the project's bound of 60 ps
+  (``runs/14_release_3_0.rst``). Sign-off's ``clocks`` and hold checks pass.
+* The static IR drop is read with the block fed over all its M9 pin shapes,
+  and the SRAMs' power is a fakeram estimate.
+* The abstract and the timing views have not been used at an SoC top.
+* Five control mutants survive in sign-off, as in the earlier releases.
+* The global routes are 21% longer than release 1.0's, and the cause was
+  not found.

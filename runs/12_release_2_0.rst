@@ -164,8 +164,9 @@ Views and what was not run
 The grade's views are in ``build/grades/g1250/flow/views`` with their
 manifest, which ``doc/releases.rst`` gives. Against release 1.0's views the
 LEF keeps every pin and supply pin and differs only in its M8 obstructions
-(46 straps for 24). The grade's views were built once, in this run, so no
-second build has been compared with them.
+(46 straps for 24). The grade's views were built once in this run. Run 28,
+the release run of 3.0, built them again from a clean clone, and all 17
+sums equal this manifest (``runs/14_release_3_0.rst``).
 
 DRC in this run drew its default 50 windows. The union with run 21's eight
 seeds, 136 of the 247 windows, is in ``runs/11_grade_g1250.rst``. The

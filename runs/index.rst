@@ -256,6 +256,72 @@ recorded sign-off run.
      - 0
      - 5,811.4 (2.0)
      - ``runs/12_release_2_0.rst``
+   * - 23
+     - ``24123f2``
+     - compact outline, floorplans F0, F1 and F2 (and F3 at ``c9bc908``)
+       through global routing, each with no overflow; F2 taken (0.6% of
+       the die above 100%)
+     - +47.7 (F2, router)
+     - 0
+     - +24.4 / +12.1 (F2, router)
+     - 0
+     - \-
+     - \-
+     - ``runs/13_compact_c65.rst``
+   * - 24
+     - ``24123f2``
+     - compact outline F1 routed; whole sign-off stopped after 13 passing
+       checks, when F2 was taken
+     - +34.6 (router)
+     - 0
+     - +40.7 / +15.9 (router)
+     - 0
+     - 0
+     - \-
+     - ``runs/13_compact_c65.rst``
+   * - 25
+     - ``24123f2``
+     - compact outline F2, whole sign-off: FAIL on ``ir`` alone (VSS
+       2.10% at the east regfiles)
+     - +51.9
+     - 0
+     - +31.0 / +15.0
+     - 0
+     - 0
+     - 5,839.3
+     - ``runs/13_compact_c65.rst``
+   * - 26
+     - ``43556fc``
+     - compact outline with the mesh moved 3 um east, whole sign-off,
+       figures recorded (SIGNOFF PASS)
+     - +41.8
+     - 0
+     - +39.1 / +13.5
+     - 0
+     - 0
+     - 5,845.0
+     - ``runs/13_compact_c65.rst``
+   * - 27
+     - ``43556fc``
+     - DRC of run 26's GDS, seeds 1 to 9 (each PASS)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``runs/13_compact_c65.rst``
+   * - 28
+     - ``9e4ce7f``
+     - releases 1.0, 1.1, 2.0 and 3.0: ``make signoff`` from a clean clone
+       with ``--release`` (SIGNOFF PASS for all four configurations)
+     - +41.8 (3.0)
+     - 0
+     - +39.1 / +13.5 (3.0)
+     - 0
+     - 0
+     - 5,845.0 (3.0)
+     - ``runs/14_release_3_0.rst``
 
 ``runs/04_checks_seen_to_fail.rst`` records how each of the project's own
 checks was seen to fail on a damaged input, and
