@@ -401,8 +401,9 @@ Not checked
 * The four extrinsic regfiles' clocks lead their flip-flops by only 14.8 to
   39.3 ps at FF, against the 60 ps that the flow aims at, and their clock-pin
   slew reaches 71.8 ps at TT (``make c65-clock-report``, in run 26 and in
-  the release run). The cause was not worked out
-  (``runs/14_release_3_0.rst``).
+  the release run). At the clock tree stage their hookup already came out
+  30.6 to 72.6 ps later than aimed, because no tap near the regfile columns
+  arrives early enough. No fix was tried (``runs/14_release_3_0.rst``).
 * IR drop is fed over all M9 pins, and the SRAMs' power is a fakeram
   estimate.
 * The layout's views have not been tried at a top.

@@ -84,8 +84,13 @@ the worst clock-pin slew at TT is 71.8 ps at
 
 The sample and window-store RAMs lead by 42.7 to 53.9 ps. Sign-off's
 ``clocks`` check passed, and its hold check covers the regfiles' inputs,
-which took the 50 hold buffers at SRAM inputs. The cause was not worked out
-in this release.
+which took the 50 hold buffers at SRAM inputs. The shortfall starts at the
+clock tree stage: ``flow/cts.tcl`` hangs each SRAM on the nearest tap of the
+register tree that arrives early enough, and for the regfiles its best
+buffer still came out 30.6 to 72.6 ps later than aimed (release 1.0: 6.1 to
+24.0 ps, from the ``11_cts`` logs of this run). No tap near the regfile
+columns arrives early enough on the compact core. A fix was not tried in
+this release.
 
 Manifest of release 3.0
 -----------------------
