@@ -325,6 +325,43 @@ requests. In simulation the wrapper asserts that a single-port RAM never gets
 a read and a write in one cycle, and that no RAM is read and written at the
 same address in one cycle.
 
+From release 3.1 each wrapper also gates its macro's clock pins with a
+``det_clock_gate`` of its own, so that a macro sees a clock edge only in a cycle
+with an access. The wrapper's strobes are the enables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Gate
+     - Enable
+     - Gated pin
+   * - ``det_sram_256x64``, ``det_sram_64x256``
+     - ``u_clock_gate``
+     - ``rd_en | wr_en``
+     - ``clk``
+   * - ``det_sram_128x64``
+     - ``u_read_gate``
+     - ``rd_en``
+     - ``rclk``
+   * - ``det_sram_128x64``
+     - ``u_write_gate``
+     - ``wr_en``
+     - ``wclk``
+
+The gates change no beat. A single-port macro acts on a clock edge only when
+``ce_in`` is high, and its ``ce_in`` is the same ``rd_en | wr_en``, so an edge
+that the gate removes is one at which the macro would neither read nor write.
+The regfile's read port acts on an ``rclk`` edge only when ``ren_in`` is high,
+and its write port on a ``wclk`` edge only when ``wen_in`` is high, so the same
+holds for each port alone. In every macro model the read data are a register
+that loads only on an edge with its enable high. After a cycle with no edge
+they therefore hold their last value, exactly as after a cycle with the enable
+low. Read data are used only in the cycle after their read, in which the
+macro was clocked. The regfile model's check of a read and a write at one
+address samples ``wen_in`` on an ``rclk`` edge, which the gate keeps whenever
+a read takes place.
+
 Units
 -----
 
@@ -414,8 +451,11 @@ asynchronous reset, so every flip-flop has a synchronous reset or none.
 Clock gates (``det_clock_gate`` on the ASAP7 ICG cell) are placed per
 recursion, per lane's LLR unit, on the bank pipelines, the window-store
 pipeline, the transpose column registers and write history, the drain and its
-LLR output register, and the register file. Synthesis may infer more on enabled registers. The test enable
-of every clock gate, instantiated or inferred, is ``scan_en``.
+LLR output register, and the register file. From release 3.1 a memory gate
+also stands at every SRAM clock pin (see Memories). Synthesis may infer more on
+enabled registers. The test enable of every clock gate, instantiated or
+inferred, is ``scan_en``, so that in ``shift`` the memories are clocked on
+every edge.
 
 An idle unit makes no SRAM access and stops its clocks. The read and write
 strobes (``rd_en``, ``wr_en``) of its SRAM wrappers are then low, and so are
@@ -434,6 +474,12 @@ synchronized reset is ORed into every clock-gate enable of that domain, so
 that gated registers see their reset. The SRAM strobes come from flip-flops
 with a synchronous reset and fall at the first clock edge at which the reset
 acts. Neither reset reaches the strobes or gates of the other domain.
+
+The memory gates of release 3.1 are the exception to that rule. Their enables
+are the SRAM strobes themselves, so they stay low while the reset acts, and
+the macros see no clock edge then. No reset is ORed into them, because no
+macro holds state that a reset must clear. The schedule writes every word
+before it uses that word's read data, in every release.
 
 .. list-table::
    :header-rows: 1
@@ -460,6 +506,11 @@ acts. Neither reset reaches the strobes or gates of the other domain.
      - High
      - Low, except in the first ``reg_clk`` cycle after the reset, which copies
        the reset values to the active settings
+   * - Enable of the memory gates (``u_ram[i]/u_sram/u_clock_gate``,
+       ``u_read_gate`` and ``u_write_gate``), release 3.1
+     - ``rst_n``
+     - Low
+     - Low
 
 Full scan uses ``SCAN_CHAINS`` = 32 chains: one chain for the register
 domain and the rest balanced over the core. The first synthesis gave 8,228
