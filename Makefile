@@ -12,11 +12,19 @@ BASE_FLOW_COMMON := $(BASE_SETTINGS) flow/common.tcl
 # 1.1's patched sources, with its overlay on the flow's settings: the 1.25 GHz
 # grade (GRADE=g1250), whose functional constraints are written from release
 # 1.0's at the grade's period, and the compact outline (GRADE=c65), which keeps
-# release 1.1's constraints and design description
+# release 1.1's constraints and design description. The compact outline with
+# gated memory clocks (GRADE=c65lp) builds on a further patched copy.
 GRADE ?=
-GRADES := g1250 c65
+GRADES := g1250 c65 c65lp
 CLOCKED_GRADES := g1250
-SLOT_GRADES := g1250
+MEMGATE_GRADES := c65lp
+SLOT_GRADES := g1250 c65lp
+
+# A variant that takes another release's slot is held to that release's pins,
+# outline and supply pins
+SLOT_GRADE_c65lp := c65
+SLOT_GRADE := $(SLOT_GRADE_$(GRADE))
+SLOT_BUILD := $(if $(SLOT_GRADE),build/grades/$(SLOT_GRADE)/flow,$(BASE_BUILD))
 ifeq ($(GRADE),)
 BUILD := $(BASE_BUILD)
 RTL := $(DESIGN_FILES)
@@ -33,6 +41,9 @@ GRADE_DIR := build/grades/$(GRADE)
 ifneq ($(filter $(GRADE),$(CLOCKED_GRADES)),)
 GRADE_SDC := $(GRADE_DIR)/constraints/$(DESIGN).func.sdc
 GRADE_DESIGN := $(GRADE_DIR)/design.json
+else ifneq ($(filter $(GRADE),$(MEMGATE_GRADES)),)
+GRADE_SDC := constraints/$(DESIGN).func.sdc
+GRADE_DESIGN = $(MEMGATE_DESIGN)
 else
 GRADE_SDC := constraints/$(DESIGN).func.sdc
 GRADE_DESIGN = $(ECO_DESIGN)
@@ -40,9 +51,15 @@ endif
 # A floorplan other than the variant's own (FLOORPLAN=name) builds in a folder of its own
 FLOORPLAN ?=
 BUILD := $(GRADE_DIR)/flow$(if $(FLOORPLAN),_$(FLOORPLAN))
+ifneq ($(filter $(GRADE),$(MEMGATE_GRADES)),)
+RTL = $(MEMGATE_RTL)
+SYNTH_INPUTS = $(MEMGATE_DESIGN) $(MEMGATE_STAMPS)/tree
+SETTINGS := flow/settings.tcl flow/grades/c65.tcl flow/grades/$(GRADE).tcl $(GRADE_SDC)
+else
 RTL = $(ECO_RTL)
 SYNTH_INPUTS = $(ECO_DESIGN) $(ECO_STAMPS)/tree
 SETTINGS := flow/settings.tcl flow/grades/$(GRADE).tcl $(GRADE_SDC)
+endif
 DESIGN_DESCRIPTION = $(GRADE_DESIGN)
 SIGNOFF_CONFIG := signoff/$(DESIGN)_$(GRADE).toml
 SIGNOFF_OUT := build/signoff/$(DESIGN)_$(GRADE)
@@ -79,6 +96,18 @@ ECO_FINAL_DIR := $(ECO_BUILD)/final
 ECO_VIEWS_MANIFEST := $(ECO_BUILD)/views/$(DESIGN).manifest
 ECO_SIGNOFF_OUT := build/signoff/$(DESIGN)_eco1
 ECO_PLAN := $(ECO_BUILD)/plan.tcl
+
+# Release 3.1: every SRAM clock gated with its access, a patch on release 1.1's
+# patched copy
+MEMGATE := memgate
+MEMGATE_DIR := build/eco/$(MEMGATE)
+MEMGATE_TREE := $(MEMGATE_DIR)/tree
+MEMGATE_STAMPS := $(MEMGATE_DIR)/stamps
+MEMGATE_PATCH := eco/$(MEMGATE)/$(MEMGATE).patch
+MEMGATE_DESIGN := $(MEMGATE_DIR)/design.json
+# Release 1.1's clamp faults, moved on to this copy
+MEMGATE_FAULTS := $(MEMGATE_DIR)/faults
+MEMGATE_RTL = $(addprefix $(MEMGATE_TREE)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(MEMGATE_TREE)/design.json"))["files"]))' 2>/dev/null))
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -120,6 +149,7 @@ previous := 1_floorplan
 $(foreach stage,$(filter-out 1_floorplan,$(STAGES)),\
   $(eval inputs_$(stage) := $(script_$(stage)) $(BUILD)/$(previous).odb $(FLOW_COMMON))\
   $(eval previous := $(stage)))
+inputs_11_cts += flow/memory_gates.tcl flow/scan_reassign.tcl
 ifneq ($(GRADE),)
 inputs_3_pins += $(BASE_BUILD)/3_pins.def
 endif
@@ -249,11 +279,22 @@ route-density: $(FINAL_DIR)/$(DESIGN).gds
 pin-table: $(FINAL_DIR)/$(DESIGN).gds scripts/pin_table.py
 	$(PYTHON) scripts/pin_table.py $(FINAL_DIR)/$(DESIGN).def --reference $(BASE_FINAL_DIR)/$(DESIGN).def --output doc/pins_$(GRADE).csv
 
+# Wire length of a stage (STAGE) by unit, bus and net class, against release 1.0's
+wire-by-unit: $(BUILD)/$(STAGE).odb scripts/wire_by_unit.py
+	$(PYTHON) scripts/wire_by_unit.py $(BASE_BUILD)/$(STAGE).def $(BUILD)/$(STAGE).def \
+	  --lef $(call flow_setting,$$cell_lefs $$macro_lefs) --fold | tee $(BUILD)/wire_by_unit.$(STAGE).txt
+
+# Power by class and each SRAM's power and access duty on the workload, from a
+# sign-off run (POWER_RUN), beside the run of the release whose slot it takes
+POWER_RUN ?= $(SIGNOFF_OUT)
+sram-power:
+	$(PYTHON) scripts/sram_power.py $(POWER_RUN) $(if $(SLOT_GRADE),--reference build/signoff/$(DESIGN)_$(SLOT_GRADE))
+
 # Supply pins of the abstract (VDD and VSS, every shape on its layer) against
 # release 1.0's, for a layout that takes 1.0's slot. Sign-off's frozen check
 # covers only the signal pins.
-supply-pins: $(VIEWS_MANIFEST) $(BASE_BUILD)/views/$(DESIGN).manifest
-	$(PYTHON) scripts/supply_pins.py $(BASE_BUILD)/views/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).lef
+supply-pins: $(VIEWS_MANIFEST) $(SLOT_BUILD)/views/$(DESIGN).manifest
+	$(PYTHON) scripts/supply_pins.py $(SLOT_BUILD)/views/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).lef
 
 # Congestion map of the global routes: the guides' demand over the track
 # capacity of each gcell, with the figures inside the lanes' area
@@ -286,7 +327,7 @@ signoff: $(FINAL_DIR)/$(DESIGN).gds $(VIEWS_MANIFEST) $(ECO_FINAL_DIR)/$(DESIGN)
 	  for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade signoff || status=1; done; \
 	  exit $$status
 else
-signoff: $(FINAL_DIR)/$(DESIGN).gds $(VIEWS_MANIFEST) $(GRADE_DESIGN) base-final
+signoff: $(FINAL_DIR)/$(DESIGN).gds $(VIEWS_MANIFEST) $(GRADE_DESIGN) base-final slot-final
 	@status=0; \
 	  $(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
 	  $(MAKE) --no-print-directory signoff-scripts || status=1; \
@@ -372,8 +413,13 @@ $(BASE_BUILD)/3_pins.def: FORCE
 base-final:
 	$(MAKE) --no-print-directory GRADE= $(BASE_BUILD)/15_final.odb
 
-$(BASE_BUILD)/views/$(DESIGN).manifest: FORCE
-	@$(MAKE) --no-print-directory GRADE= $@
+# The final layout and views of the release whose slot a variant takes
+.PHONY: slot-final
+slot-final:
+	$(MAKE) --no-print-directory GRADE=$(SLOT_GRADE) gds
+
+$(SLOT_BUILD)/views/$(DESIGN).manifest: FORCE
+	@$(MAKE) --no-print-directory GRADE=$(SLOT_GRADE) $@
 endif
 $(foreach grade,$(GRADES),$(grade)-%): FORCE
 	$(MAKE) --no-print-directory GRADE=$(firstword $(subst -, ,$@)) $(patsubst $(firstword $(subst -, ,$@))-%,%,$@)
@@ -394,8 +440,14 @@ ifeq ($(GRADE),)
 idle:
 	SIM_BUILD=$(SIM_BUILD) SIM_RUN=$(SIM_RUN) tests/idle/run.sh
 else
+ifneq ($(filter $(GRADE),$(MEMGATE_GRADES)),)
+# The patched copy carries its own idle checks, which cover the memory gates
+idle: $(GRADE_DESIGN)
+	IDLE_BUILD=$(abspath $(GRADE_DIR)/idle) SIM_BUILD=$(abspath $(SIM_BUILD)) SIM_RUN=$(abspath $(SIM_RUN)) $(MEMGATE_TREE)/tests/idle/run.sh
+else
 idle: $(GRADE_DESIGN)
 	DESIGN_JSON=$(GRADE_DESIGN) RTL_DIR=$(ECO_TREE)/rtl IDLE_BUILD=$(abspath $(GRADE_DIR)/idle) SIM_BUILD=$(SIM_BUILD) SIM_RUN=$(SIM_RUN) tests/idle/run.sh
+endif
 endif
 
 bench: $(DESIGN_DESCRIPTION)
@@ -413,7 +465,8 @@ ci:
 CHECK_DB ?= $(BUILD)/10_detail.odb
 REPORT_LINES := ^(flavour|group|SLVT|LVT|RVT|SRAM|other|macro|total|PASS|FAIL|Error)
 
-.PHONY: scan-shift xcheck xcheck-netlist vt-mix leakage hold-report hold-margin route-density signoff-scripts supply-pins congestion-map floorplan-bands pin-table
+.PHONY: scan-shift xcheck xcheck-netlist vt-mix leakage hold-report hold-margin route-density signoff-scripts supply-pins congestion-map floorplan-bands pin-table \
+        wire-by-unit sram-power
 
 SCAN_NETLIST ?= $(BUILD)/$(DESIGN).8_spares.v
 scan-shift: $(SCAN_NETLIST)
@@ -453,6 +506,26 @@ $(ECO_DESIGN): $(ECO_STAMPS)/tree
 	cp -r $(ECO_COPIED) $(ECO_TREE)/
 	patch -p1 --no-backup-if-mismatch -d $(ECO_TREE) < $(ECO_PATCH)
 	$(PYTHON) scripts/eco_design.py $(ECO_TREE) --output $@
+
+# Patched copy of release 3.1, made from release 1.1's, with release 1.1's clamp
+# faults written for it
+.PHONY: memgate-tree
+memgate-tree: $(MEMGATE_DESIGN)
+$(MEMGATE_STAMPS)/tree: $(MEMGATE_PATCH) $(ECO_STAMPS)/tree scripts/eco_design.py signoff/$(DESIGN)_$(ECO).faults.toml FORCE
+	@mkdir -p $(MEMGATE_STAMPS)
+	@$(HASH) $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "memgate tree: inputs changed"; fi
+$(MEMGATE_DESIGN): $(MEMGATE_STAMPS)/tree $(ECO_DESIGN)
+	@echo "== memgate tree"
+	@rm -rf $(MEMGATE_TREE) && mkdir -p $(MEMGATE_DIR)
+	cp -r $(ECO_TREE) $(MEMGATE_TREE)
+	patch -p1 --no-backup-if-mismatch -d $(MEMGATE_TREE) < $(MEMGATE_PATCH)
+	@rm -rf $(MEMGATE_FAULTS) && mkdir -p $(MEMGATE_FAULTS)
+	for fault in tests/faults/$(ECO)/*.patch; do \
+	  sed 's#$(ECO_TREE)/#$(MEMGATE_TREE)/#g' $$fault > $(MEMGATE_FAULTS)/$$(basename $$fault); \
+	done
+	sed '/^patch = /s#tests/faults/$(ECO)/#$(MEMGATE_FAULTS)/#' signoff/$(DESIGN)_$(ECO).faults.toml > $(MEMGATE_DIR)/faults.toml
+	$(PYTHON) scripts/eco_design.py $(MEMGATE_TREE) --output $@
 
 # Inputs of each ECO stage, hashed into a stamp as those of the layout stages
 # are, so that a stage is redone when the content of its inputs changes

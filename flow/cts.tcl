@@ -4,18 +4,38 @@ source flow/common.tcl
 open_stage 10_detail $corners
 set block [ord::get_db_block]
 
-# Take the SRAM clock pins off the clock net
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# Take the SRAM clock pins off the clock net, or with memory gates the gates'
+# clock pins, so that the tree builder balances neither
 set macro_clocks {}
+set memory_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] in $macro_clock_pins} {
-            dict lappend macro_clocks $inst $iterm
+        if {[[$iterm getMTerm] getName] ni $macro_clock_pins} continue
+        dict lappend macro_clocks $inst $iterm
+        if {!$macro_clock_gates} {
             $iterm disconnect
+            continue
         }
+        set gate [net_driver [$iterm getNet]]
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]] || [llength [[$iterm getNet] getITerms]] != 2} {
+            error "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a memory gate alone"
+        }
+        [$gate findITerm CLK] disconnect
+        dict lappend memory_gates $inst [list $gate $iterm]
     }
 }
 puts "SRAM clock pins taken off the tree: [llength [concat {*}[dict values $macro_clocks]]]"
+puts "memory gates taken off the tree: [llength [concat {*}[dict values $memory_gates]]]"
 
 # Build the trees of clk and reg_clk
 clock_tree_synthesis -max_skew $cts_max_skew
@@ -37,15 +57,6 @@ proc clock_pin_of {inst} {
 
 proc input_pin_of {inst} {
     get_pins -of_objects [get_cells [$inst getName]] -filter "name == A"
-}
-
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
 }
 
 proc mean {values} {
@@ -113,8 +124,8 @@ proc nearest_leaf {x y time} {
 # setup to spare, and its outputs have hold to spare. The buffer hangs on the
 # input of the nearest leaf buffer, or further up the tree where that arrives too
 # late for the lead.
-set hung {}
-dict for {inst iterms} $macro_clocks {
+proc macro_aim {inst} {
+    global block macro_clock_pins macro_clock_lead
     set name [$inst getName]
     set inputs {}
     set outputs {}
@@ -141,71 +152,87 @@ dict for {inst iterms} $macro_clocks {
         expr {$flop_inst ne "NULL" && [is_flop $flop_inst] ? $flop_inst : [continue]}
     }]
     set flop_arrival [mean [lmap flop $flops {fast_arrival [clock_pin_of $flop]}]]
-    set target [expr {$flop_arrival - $macro_clock_lead}]
-
-    set box [[lindex $iterms 0] getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set leaf [nearest_leaf $pin_x $pin_y $target]
-    if {$leaf eq ""} {
-        error "no leaf of clk arrives after [format %.1f $target] ps for $name"
-    }
-    set tap [lindex $leaf 0]
-    while {[fast_arrival [input_pin_of $tap]] > $target - $macro_clock_buffer_delay} {
-        set driver [net_driver [pin_net $tap A]]
-        if {$driver eq "" || ![is_repeater $driver]} break
-        set tap $driver
-    }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] "${name}_clock_buffer"]
-    set net [odb::dbNet_create $block "${name}_clock"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [pin_net $tap A]
-    [$buffer findITerm Y] connect $net
-    foreach iterm $iterms {
-        $iterm connect $net
-    }
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
-    lappend hung [list $inst $buffer $target [llength $flops]]
+    list [expr {$flop_arrival - $macro_clock_lead}] [llength $flops] $flops
 }
-detailed_placement
 
-# Size each SRAM buffer so that the SRAM arrives nearest its aim
-proc sram_error {entry} {
-    global macro_clock_pins
-    lassign $entry inst buffer target
-    set name [$inst getName]
-    set times {}
-    foreach pin $macro_clock_pins {
-        foreach found [get_pins -quiet "$name/$pin"] {
-            lappend times [fast_arrival $found]
+# Try each size on every buffer at once, and keep for each buffer the size that
+# brought its SRAM nearest the aim
+proc best_sizes {entries position sizes error_command} {
+    set best {}
+    foreach size $sizes {
+        set master [[ord::get_db] findMaster $size]
+        foreach entry $entries {
+            [lindex $entry $position] swapMaster $master
+        }
+        estimate_parasitics -placement
+        foreach entry $entries {
+            set error [$error_command $entry]
+            set buffer [lindex $entry $position]
+            if {![dict exists $best $buffer] || abs($error) < abs([lindex [dict get $best $buffer] 1])} {
+                dict set best $buffer [list $master $error]
+            }
         }
     }
-    expr {[mean $times] - $target}
+    return $best
 }
-set best {}
-foreach size $macro_clock_buffer_sizes {
-    set master [[ord::get_db] findMaster $size]
-    foreach entry $hung {
-        [lindex $entry 1] swapMaster $master
-    }
-    estimate_parasitics -placement
-    foreach entry $hung {
-        set error [sram_error $entry]
-        set inst [lindex $entry 0]
-        if {![dict exists $best $inst] || abs($error) < abs([lindex [dict get $best $inst] 1])} {
-            dict set best $inst [list $master $error]
+
+if {$macro_clock_gates} {
+    source flow/memory_gates.tcl
+} else {
+    set hung {}
+    dict for {inst iterms} $macro_clocks {
+        set name [$inst getName]
+        lassign [macro_aim $inst] target count
+        set box [[lindex $iterms 0] getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set leaf [nearest_leaf $pin_x $pin_y $target]
+        if {$leaf eq ""} {
+            error "no leaf of clk arrives after [format %.1f $target] ps for $name"
         }
+        set tap [lindex $leaf 0]
+        while {[fast_arrival [input_pin_of $tap]] > $target - $macro_clock_buffer_delay} {
+            set driver [net_driver [pin_net $tap A]]
+            if {$driver eq "" || ![is_repeater $driver]} break
+            set tap $driver
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] "${name}_clock_buffer"]
+        set net [odb::dbNet_create $block "${name}_clock"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [pin_net $tap A]
+        [$buffer findITerm Y] connect $net
+        foreach iterm $iterms {
+            $iterm connect $net
+        }
+        $buffer setLocation $pin_x $pin_y
+        $buffer setPlacementStatus PLACED
+        lappend hung [list $inst $buffer $target $count]
     }
+    detailed_placement
+
+    # Size each SRAM buffer so that the SRAM arrives nearest its aim
+    proc sram_error {entry} {
+        global macro_clock_pins
+        lassign $entry inst buffer target
+        set name [$inst getName]
+        set times {}
+        foreach pin $macro_clock_pins {
+            foreach found [get_pins -quiet "$name/$pin"] {
+                lappend times [fast_arrival $found]
+            }
+        }
+        expr {[mean $times] - $target}
+    }
+    set best [best_sizes $hung 1 $macro_clock_buffer_sizes sram_error]
+    foreach entry $hung {
+        lassign $entry inst buffer target count
+        lassign [dict get $best $buffer] master error
+        $buffer swapMaster $master
+        puts [format "%s: %d flip-flops, SRAM aimed at %.1f ps, %+.1f ps off on %s" [$inst getName] $count $target $error [$master getName]]
+    }
+    detailed_placement
+    puts "SRAMs hung on the register tree: [llength $hung]"
 }
-foreach entry $hung {
-    lassign $entry inst buffer target count
-    lassign [dict get $best $inst] master error
-    $buffer swapMaster $master
-    puts [format "%s: %d flip-flops, SRAM aimed at %.1f ps, %+.1f ps off on %s" [$inst getName] $count $target $error [$master getName]]
-}
-detailed_placement
-puts "SRAMs hung on the register tree: [llength $hung]"
 global_connect
 
 # Scan input pin that a net reaches through buffers
@@ -216,6 +243,20 @@ proc scan_input {net} {
         }
     }
     return ""
+}
+
+# Count the steps between leaf nets along a chain
+proc leaf_steps {insts} {
+    set steps 0
+    set previous ""
+    foreach inst $insts {
+        set leaf [pin_net $inst CLK]
+        if {$previous ne "" && $leaf ne $previous} {
+            incr steps
+        }
+        set previous $leaf
+    }
+    return $steps
 }
 
 # Read each chain from its scan_in port
@@ -236,24 +277,21 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend chains [list $head $members]
 }
 
+# Move flip-flops between the core chains, leaf net by leaf net
+set reassign_steps_before 0
+foreach chain $chains {
+    incr reassign_steps_before [leaf_steps [lindex $chain 1]]
+}
+if {$scan_reassign} {
+    source flow/scan_reassign.tcl
+    set chains [reassign_chains $chains]
+}
+
 # Order each chain by leaf net of the clock tree, the nets in the order in which
 # the chain first reached them. Flip-flops on one leaf net take their clock
 # together and need no hold buffers between them, while a step to another leaf
 # net sees the skew of the tree. The last flip-flop stays last, because the path
 # from it to the scan_out port may share buffers with its functional loads.
-proc leaf_steps {insts} {
-    set steps 0
-    set previous ""
-    foreach inst $insts {
-        set leaf [pin_net $inst CLK]
-        if {$previous ne "" && $leaf ne $previous} {
-            incr steps
-        }
-        set previous $leaf
-    }
-    return $steps
-}
-
 set crossings_before 0
 set crossings_after 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -277,6 +315,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
 }
 puts "scan steps between leaf nets: $crossings_before before the new order, $crossings_after after"
+if {$scan_reassign} {
+    puts "scan steps between leaf nets: $reassign_steps_before from placement, $crossings_after after the chains were reassigned"
+}
 
 # Remove the buffers that served only the old order
 set removed 1

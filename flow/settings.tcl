@@ -180,6 +180,17 @@ set macro_clock_buffer_delay 15
 set macro_clock_buffer BUFx12f_ASAP7_75t_R
 set macro_clock_buffer_sizes {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 
+# Memory clock gates in the netlist: the gates' clock pins leave the tree instead,
+# and each gate hangs with a buffer of its own at its SRAM clock pin. Each unit's
+# gates share a branch buffer, fed from the tree within a few levels of its root.
+set macro_clock_gates 0
+set memory_branch_levels 3
+set memory_branch_buffer BUFx12f_ASAP7_75t_R
+set memory_branch_buffer_sizes {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+
+# Scan flip-flops move between the core chains after the tree, leaf net by leaf net
+set scan_reassign 0
+
 # Repair after the tree: hold at both corners with a margin for extraction and
 # for the 4 to 6 ps that flat timing at the top reads worse inside the block
 set corners {SS FF}
