@@ -270,6 +270,7 @@ timing-routed: $(BUILD)/15_final.odb
 # placed cells, for the compact outline the lanes' band between the sample and
 # window-store RAMs over the core's height
 LANES_AREA_c65 := 49.6 2.2 101.5 118.0
+LANES_AREA_c65lp := $(LANES_AREA_c65)
 LANES_AREA ?= $(or $(LANES_AREA_$(GRADE)),54.9 6.2 145.6 118.3)
 route-density: $(FINAL_DIR)/$(DESIGN).gds
 	$(PYTHON) scripts/route_density.py $(FINAL_DIR)/$(DESIGN).def --region $(LANES_AREA)

@@ -419,3 +419,85 @@ recorded its figures and ended in SIGNOFF PASS.
      - The derivative needed no RTL patch, so it builds release 1.1's
        patched copy and names 1.1's design description. ``design``,
        ``bench`` and ``rtl`` pass in run 26.
+
+Release 3.1: the compact outline with gated memory clocks
+---------------------------------------------------------
+
+The review of the plan's section on release 3.1 read it against the
+requirements, the whole plan, the compact outline's limits, the project's
+specification, SRAM wrappers, clock-gate wrapper, memory models, clock-tree
+stage and run records, and the kit's ICG and SRAM Liberty. It found four
+faults, and the plan was fixed for each. The level's configuration is
+``signoff/galingale_det_c65lp.toml``, and its record is
+``runs/15_memory_gates.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 24 20 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - L1
+     - The memory gate could not take the place of the buffer at the macro
+       clock pin. On a settings-only overlay the new gates would drive
+       nothing, the macros would run ungated and the netlist would no
+       longer match the RTL. The x1 RVT ICG gives about 220 ps of slew at
+       TT on a 25 fF pin.
+     - high
+     - The chain is tap, gate, buffer, pin, with a gate and a buffer for each
+       of a regfile's ``rclk`` and ``wclk``. The clock-tree stage takes the
+       gates' clock pins off the tree and hangs them under a setting, from
+       a branch of their own near the root, and counts the gate's and the
+       buffer's delay in the lead.
+     - Sign-off's ``power``, ``equiv``, ``electrical`` and ``clocks``, and
+       the project's clock report on every SRAM clock pin.
+     - Run 31: every SRAM clock pin 54.6 to 61.3 ps ahead of its
+       flip-flops at FF, clock-pin slew at most 51.2 ps at TT, no hold
+       buffer at an SRAM input, power 58.37 mW. ``power``, ``equiv``,
+       ``electrical`` and ``clocks`` pass in runs 31 and 32.
+   * - L2
+     - The hold-buffer remedy was already in the flow: the stage has
+       ordered each chain by leaf net since before release 1.0, so 3.0's
+       1,504 scan-path hold buffers were counted after it, and a target of
+       3,000 had no means.
+     - medium
+     - Reassign flip-flops between the core chains after the tree, leaf net
+       by leaf net, with the register domain's chain, the scan pins, the
+       300 limit and the balance kept. At most 3,200 hold buffers in all,
+       by kind.
+     - The project's hold-buffer report and scan shift simulation, and
+       sign-off's hold timing in ``slack``. Sign-off has no check of the
+       scan chains on this block.
+     - Run 31: steps between leaf nets 743 after the tree stage (3.0:
+       1,634), 3,185 hold buffers (186 scan, 2,999 data, 0 at SRAM inputs;
+       3.0: 3,999), hold +40.3 ps at SS and +13.9 ps at FF in both modes,
+       scan shift passes. The leaf nets are taken in depth-first order of
+       the tree, which is also an order of place, because a sweep by place
+       alone ended at 3,334 on 3.0's placement.
+   * - L3
+     - The release's power targets were not locked, and the Vt mix was
+       listed under SIGNOFF PASS, though sign-off has no Vt-mix goal.
+     - medium
+     - The locked ``signoff/galingale_det_c65lp.limits.toml`` holds
+       ``power_mw`` at most 65.0 and ``std_cell_power_mw`` at most 20.5.
+       The Vt mix and the +10 ps hold margin are project checks.
+     - Sign-off's ``lock`` and ``goals``, and the project's Vt-mix and
+       hold-margin checks.
+     - Run 32: ``lock`` and ``goals`` pass with 58.37 mW and 19.89 mW. The
+       Vt mix (SLVT 0.1%, RVT 96.7%) and hold margin pass on run 31's
+       layout.
+   * - L4
+     - The macros' power split was misstated: 14 clock pins at two edges of
+       1.345 pJ at 1.0625 GHz is 40.0 mW, not the whole 41.4 mW of the
+       macros' Liberty power.
+     - low
+     - 40.0 mW on the clock pins and 1.3 mW of leakage, shown in the
+       per-SRAM report.
+     - The level's run record: each SRAM's power, access duty and leakage
+       beside the plan's estimate.
+     - ``runs/15_memory_gates.rst``: 41.52 mW of Liberty power in 3.0's
+       ten SRAMs, 1.29 mW of it leakage, and 13.48 mW in run 31.

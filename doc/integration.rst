@@ -21,7 +21,8 @@ block, in the same slot (`Speed grades`_). Its release run is run 22 (commit
 ``e32880b``), in which all three releases ended in SIGNOFF PASS. Release 3.0
 is release 1.1's block on a smaller die with its own slot (`Compact
 outline`_). Its release run is run 28 (commit ``9e4ce7f``), in which all four
-releases ended in SIGNOFF PASS.
+releases ended in SIGNOFF PASS. Release 3.1 is release 3.0 with gated SRAM
+clocks, in 3.0's slot (`Gated memory clocks`_).
 
 Views
 -----
@@ -282,6 +283,71 @@ of ``clk`` is 317.5 ps at SS, 221.7 ps at TT and 168.2 ps at FF, and that of
 clock 14.8 to 39.3 ps ahead of their flip-flops at FF, less than the 60 ps
 of the other releases, and their inputs carry 50 hold buffers instead.
 
+Gated memory clocks
+~~~~~~~~~~~~~~~~~~~
+
+Release 3.1 (``galingale_det_c65lp``) is release 3.0 with every SRAM clock
+gated by its access, and it drops into 3.0's slot. Its function, clocks,
+port budgets, constraints, testbench, outline, pins and supply pins are
+3.0's, and its LEF abstract is the same file, byte for byte. Figures are
+from run 31 (``runs/15_memory_gates.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0
+     - Release 3.1
+   * - Power on the workload, one instance
+     - 86.7 mW, 66.5 mW of it in the SRAM models
+     - 58.4 mW, 38.5 mW of it in the SRAM models
+   * - Power on the workload, four instances
+     - 346.8 mW
+     - 233.5 mW
+   * - Standard cells' part, one instance
+     - 20.2 mW
+     - 19.9 mW
+   * - Setup at SS in ``func``, hold at SS and FF
+     - +41.8 ps, +39.1 ps and +13.5 ps
+     - +41.6 ps, +36.4 ps and +16.0 ps
+   * - Mean insertion delay of ``clk`` at SS, TT and FF
+     - 317.5, 221.7 and 168.2 ps
+     - 345.4, 244.3 and 188.1 ps
+   * - Mean insertion delay of ``reg_clk`` at SS, TT and FF
+     - 194.2, 133.5 and 99.3 ps
+     - 170.5, 116.9 and 87.1 ps
+
+The power figures use the SRAM models of the kit, which charge 1.345 pJ on
+every clock edge whether the macro is accessed or not. A compiled SRAM
+charges an access far more than an edge with its enable low, so on silicon
+the gates will save less than the 28.3 mW shown here. Size the SoC's supply
+for release 3.0's figure until the SRAMs' own models are in.
+
+Every view except the LEF abstract is written from 3.1's own layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 3.1 against release 3.0
+   * - ``galingale_det.lef``
+     - The same file
+   * - Liberty at SS, TT and FF
+     - The same pins with 3.1's timing. The insertion delays above are
+       longer, so rebalance the top's tree to them
+   * - ``galingale_det.func.sdc``, ``galingale_det.shift.sdc``
+     - The same constraints, with reference registers of 3.1's netlist
+   * - SPEF, netlists, GDS, database
+     - 3.1's own netlist and layout, with 14 more clock gates
+   * - ``vt_mix.*.rpt``, ``leakage.*.rpt``
+     - 3.1's own recovery
+
+The memory gates' test enable is ``scan_en``, so in ``shift`` every SRAM
+is clocked on every edge, as in release 3.0. Scan has the same 32 chains
+with the same ports. Each core chain holds 260 or 261 flip-flops, but the
+flip-flops on each chain differ from 3.0's, so regenerate the scan patterns
+for 3.1.
+
 Choosing a release
 ~~~~~~~~~~~~~~~~~~
 
@@ -294,7 +360,11 @@ Choosing a release
      - Release 1.1 (``galingale_det_eco1``)
    * - 727 Mb/s at 1.25 GHz, in release 1.0's slot and pins
      - Release 2.0 (``galingale_det_g1250``)
-   * - Release 1.1's function and clock on the smallest die
+   * - Release 1.1's function and clock on the smallest die, at the lowest
+       power
+     - Release 3.1 (``galingale_det_c65lp``), in release 3.0's slot
+   * - Release 1.1's function and clock on the smallest die, with the
+       power figure of ungated SRAM clocks
      - Release 3.0 (``galingale_det_c65``), with its own slot
    * - The LLR port down to -32
      - Release 1.0 (``galingale_det``)
@@ -388,8 +458,9 @@ crosses the block on M8 or M9 must keep clear of the straps and pins. The
 block needs no placement halo for itself, because its rows and rails stop
 2.16 um inside its edge. Leave room at the west and east pin spans for the
 sample and LLR buses. A gap between two instances or between an instance and
-another macro should either be too narrow for a row or at least 14 um wide,
-so that its rows get tap cells.
+another macro should either be too narrow for a row or wide enough for a row
+of at least 14 um between the placement halos (18 um with 2 um halos), so
+that its rows get tap cells.
 
 Power
 -----

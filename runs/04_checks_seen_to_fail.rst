@@ -146,6 +146,20 @@ copies were not kept. The table gives the damage and what the check printed.
    * - Congestion map (``scripts/congestion_map.py``)
      - A guide file cut off inside a net
      - ``unparsed line: 14307``, exit 1
+   * - Idle checks of the memory gates (``make c65lp-idle``)
+     - The patched copy with the regfile wrapper's read-gate enable tied
+       high, and with the sample-RAM wrapper's gate enable tied high
+     - ``SRAM strobe or memory gate high 15 edges after rst_n fell:
+       u_extr_bank.u_ram[0].u_sram.u_read_gate ...`` (and the four sample
+       RAM gates), ``0 passed, 12 failed`` for each
+   * - SRAM power and duty (``scripts/sram_power.py``)
+     - A run folder without ``report.json``, and one whose activity file is
+       cut off after 300 bytes
+     - ``no /tmp/badrun/report.json``, ``no activity on
+       u_extr_bank.u_ram[0].u_sram.u_macro.ren_in or ...rclk``, exit 1
+   * - Wire by unit (``scripts/wire_by_unit.py``)
+     - Release 1.0's ``13_droute.def`` cut off after 2 MB
+     - ``no END COMPONENTS``, exit 1
 
 The four-state check also failed once on the real synthesized netlist, when
 the core reset was released before the register domain's. That led to the

@@ -132,7 +132,10 @@ filled to 55%, and the band reached 57.7%. F0 passed the gate, but it puts
 lane logic on both sides of the sample and regfile columns, so it was not
 taken. In F1 and F2 the sample channel holds only 19% of its rows, and the
 regfile strips north and south of the columns hold the rest of the
-packer's and the drain's logic.
+packer's and the drain's logic. (Found later, in ``runs/15_memory_gates.rst``: the
+channels of F1 to F3 hold no row at all, because the taps stage drops rows
+shorter than 14 um, and the 19% counts the strips north and south of the
+channel.)
 
 The tightest area of every floorplan lies in the last 2.3 um before the
 window-store RAMs' pin edge, where the lanes' 216-bit words enter the RAMs.

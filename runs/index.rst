@@ -322,6 +322,60 @@ recorded sign-off run.
      - 0
      - 5,845.0 (3.0)
      - ``runs/14_release_3_0.rst``
+   * - 29
+     - ``a7ce346`` and the level's first files
+     - the compact outline with gated memory clocks, release 3.0's
+       floorplan: whole sign-off (SIGNOFF FAIL on ``faults``, which planted
+       the clamp faults in 1.1's copy, and ``record``)
+     - +46.5
+     - 0
+     - +33.8 / +13.0
+     - 0
+     - 0
+     - 5,862.6
+     - ``runs/15_memory_gates.rst``
+   * - 30
+     - as run 29, with the hookup and floorplans of ``3faa38f``
+     - memory-gate hookup and floorplans L1 and L2, to global route and to
+       the routed clock report
+     - +41.0 to +47.7 (router)
+     - 0
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``runs/15_memory_gates.rst``
+   * - 31
+     - ``3faa38f``
+     - the level's final flow, whole sign-off (SIGNOFF FAIL on ``faults``
+       and ``record`` only, the configuration of run 29)
+     - +41.6
+     - 0
+     - +36.4 / +16.0
+     - 0
+     - 0
+     - 5,803.6
+     - ``runs/15_memory_gates.rst``
+   * - 32
+     - ``3faa38f``
+     - run 31's layout: whole sign-off with ``--record`` (SIGNOFF PASS)
+     - +41.6
+     - 0
+     - +36.4 / +16.0
+     - 0
+     - 0
+     - 5,803.6
+     - ``runs/15_memory_gates.rst``
+   * - 33
+     - ``3faa38f``
+     - DRC of run 31's GDS, seeds 1 to 9
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``runs/15_memory_gates.rst``
 
 ``runs/04_checks_seen_to_fail.rst`` records how each of the project's own
 checks was seen to fail on a damaged input, and

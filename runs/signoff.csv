@@ -29,6 +29,22 @@ galingale_det_c65,setup_slack_ns,0.041762
 galingale_det_c65,synth_cells,30053
 galingale_det_c65,timed_endpoints,35956
 galingale_det_c65,wire_length_um,277861
+galingale_det_c65lp,bench_segment_cycles,7045
+galingale_det_c65lp,cell_area_um2,5803.58
+galingale_det_c65lp,core_area_um2,18983.4
+galingale_det_c65lp,die_area_um2,20210.4
+galingale_det_c65lp,die_aspect_ratio,1.4
+galingale_det_c65lp,excepted_endpoints,1038
+galingale_det_c65lp,exceptions,20
+galingale_det_c65lp,hold_slack_ns,0.015993
+galingale_det_c65lp,max_delays_ns,14.941
+galingale_det_c65lp,period_ns,0.941
+galingale_det_c65lp,power_mw,58.3694
+galingale_det_c65lp,setup_slack_ns,0.041566
+galingale_det_c65lp,std_cell_power_mw,19.8938
+galingale_det_c65lp,synth_cells,30317
+galingale_det_c65lp,timed_endpoints,35984
+galingale_det_c65lp,wire_length_um,241818
 galingale_det_eco1,bench_segment_cycles,7045
 galingale_det_eco1,cell_area_um2,5766.62
 galingale_det_eco1,core_area_um2,22006.4
