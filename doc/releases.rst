@@ -519,3 +519,145 @@ Open at release 3.0
 * Five control mutants survive in sign-off, as in the earlier releases.
 * The global routes are 21% longer than release 1.0's, and the cause was
   not found.
+
+Release 3.1
+-----------
+
+Release 3.1 is commit ``29fa33e``. It adds the compact outline with gated
+memory clocks: release 3.0's block, function, clocks, outline, pins and
+supply pins, with every SRAM clock pin gated by its access. The release run
+(run 34 in ``runs/index.rst``) is ``make signoff`` from a clean clone of
+that commit with the release bars. All five configurations,
+``galingale_det`` (release 1.0), ``galingale_det_eco1`` (release 1.1),
+``galingale_det_g1250`` (release 2.0), ``galingale_det_c65`` (release 3.0)
+and ``galingale_det_c65lp`` (release 3.1), ended in SIGNOFF PASS with
+nothing on a pending list. Its excerpt is ``runs/16_release_3_1.rst``, and
+the level's record is ``runs/15_memory_gates.rst``.
+
+The level
+~~~~~~~~~
+
+* ``eco/memgate/memgate.patch`` goes on release 1.1's patched copy (``make
+  memgate-tree``). Each SRAM wrapper gates its macro's clock pins with a
+  ``det_clock_gate`` of its own, and the copy's idle checks cover the 14
+  gate enables. The level's design description is written from 1.1's, and
+  1.1's clamp faults are written for the copy.
+* ``flow/grades/c65lp.tcl`` is an overlay on release 3.0's. It keeps 3.0's
+  outline, pins, grid and macro places, keeps rows in the sample and
+  extrinsic channels (``tap_row_min`` 9.0), and sets the clock-tree stage's
+  memory-gate hookup and scan reassignment. Releases 1.0 to 3.0 build
+  without them and keep their manifests' sums.
+* ``signoff/galingale_det_c65lp.toml`` includes the level's locked limits
+  (release 3.0's, with power on the workload at most 65.0 mW and the
+  standard cells' part at most 20.5 mW), the shared macros, scan and
+  crossings, release 1.0's modes and the clamp faults. Its ``frozen`` table
+  holds release 3.0's ports, pins, pin order and outline.
+
+What the SoC sees
+~~~~~~~~~~~~~~~~~
+
+* Release 3.0's slot: the same ports, protocol, register map, clocks, port
+  budgets, outline and pins, and the same LEF abstract, byte for byte. The
+  project's supply-pin check finds every VDD and VSS shape equal to 3.0's.
+* 3.1's own timing views, with longer insertion delays, and its own scan
+  chains (``doc/integration.rst``).
+* Power on the workload of 58.4 mW against 3.0's 86.7 mW. The saving rests
+  on the SRAM models, which charge every clock edge whether the macro is
+  accessed or not, so a compiled SRAM would save less.
+
+Manifest
+~~~~~~~~
+
+``make c65lp-views`` builds the hand-off folder
+``build/grades/c65lp/flow/views``. The manifest of the release build, which
+equals that of run 31's build of commit ``3faa38f`` in every sum:
+
+.. code-block:: text
+
+   d3cf59892a5e4a8833f19feda774fac6793745084ca80cfff4154c44050b86fb     37930776  galingale_det.FF.spef
+   d3cf59892a5e4a8833f19feda774fac6793745084ca80cfff4154c44050b86fb     37930776  galingale_det.SS.spef
+   d3cf59892a5e4a8833f19feda774fac6793745084ca80cfff4154c44050b86fb     37930776  galingale_det.TT.spef
+   09f0e68029d5d7d36672ef3f26b54ce8770adb20af51fd1b1bd7b4e318c61f20       108059  galingale_det.func.sdc
+   4f8680121aa1231022a3678c16c3b910f6307c02b7b6f606fa8b8505b9165357     51191388  galingale_det.gds
+   904226e143dc61c4df03338b89f985ae990f8dba93365eded51abdf9a4b68025        38026  galingale_det.lef
+   1fb91533e495d461e9637e53adefda43c2ad999f1ce9733623a16b59b1283bc9     99562903  galingale_det.odb
+   e85438cdeb1f6900464f80910451cf0c0fb1f51d02307123d268ee7276ef63f0     14574589  galingale_det.physical.v
+   cc05f30902c46701cfeaf8e8fab446b66697674ba5cedac031adf64db0792fea       108213  galingale_det.shift.sdc
+   2072a53c0cef916853fd6ce1859ca46807ee2af4b5fc35ec18907cfff023b79a      4550069  galingale_det.v
+   558278945ca706a5f28bc07fe69f646b1a99425991bcd352ae213b6f2c08adc1       596346  galingale_det_FF.lib
+   067d574e482cbf42eb090cb4a33092c10ba479a1aa5390969e9e6e96d79805e5       591015  galingale_det_SS.lib
+   ec7ba1b479e0086b5b3ea00ad00c4f1494949305f00a873aac23a599ab742030       592789  galingale_det_TT.lib
+   239530fd05d4c244f801038ba4460aec98bcb8a4cd2d9557e6bf0336d3bbab1d          395  leakage.13_droute.rpt
+   388fd6c80b29312fccdc595b2dc4bf87fc712eec7801d0c268364745d552b84f          394  leakage.15_final.rpt
+   2fbbf5ce4698c02a07d702e0929867730e118b2e467995d05d50eb7e64fbf72f          416  vt_mix.13_droute.rpt
+   aed8324164a5f5834eb942b58ab35e80d620924f62a6f2ace8528ced0a6970fc          418  vt_mix.15_final.rpt
+
+Figures
+~~~~~~~
+
+From the release run, ``galingale_det_c65lp``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit or goal
+     - Release 3.1
+   * - Setup, func at SS
+     - at least 0 at 0.941 ns
+     - +41.6 ps
+   * - Setup, shift at SS
+     - at least 0
+     - +4,503.9 ps
+   * - Hold, both modes, at SS and FF
+     - at least 0, and 10 ps kept for integration
+     - +36.4 ps at SS, +16.0 ps at FF
+   * - Segment time
+     - at most 7,800 cycles
+     - 7,045 cycles
+   * - Die area, aspect ratio, pins
+     - at most 20,220 um2, 1.39 to 1.41, release 3.0's ports, pins, pin
+       order and outline (``frozen``)
+     - 20,210 um2, 1.400; 0 changes
+   * - Standard-cell area
+     - reported
+     - 5,803.6 um2 in 36,302 cells
+   * - Power on the workload at TT
+     - at most 65.0 mW
+     - 58.37 mW, 38.48 mW of it in the SRAM models
+   * - Standard cells' power
+     - at most 20.5 mW
+     - 19.89 mW
+   * - Static IR drop
+     - 2% per rail
+     - 1.02% on VDD, 0.96% on VSS
+   * - Leakage at TT, standard cells
+     - reported, before and after recovery
+     - 14.795 uW before, 5.500 uW after
+   * - Vt mix
+     - SLVT at most 32%, RVT at least 30%
+     - SLVT 0.1%, LVT 3.1%, RVT 96.7%
+   * - Hold buffers
+     - at most 3,200
+     - 3,185 (186 scan, 2,999 data, 0 at SRAM inputs)
+   * - SRAM clock lead at FF, clock-pin slew at TT
+     - 60 ps within 20 ps, at most 60 ps
+     - 54.6 to 61.3 ps, at most 51.2 ps
+   * - Mutants caught, faults caught
+     - 85% of 30, 70% of 20 in control logic; every fault
+     - 96.7% and 75%; 8 of 8
+
+Open at release 3.1
+~~~~~~~~~~~~~~~~~~~
+
+* The power saving rests on the fakeram models (above).
+* DRC on every window is not complete: ten draws on the level's GDS, all
+  passing, checked 142 of the 221 windows, among them 111 of the 115 that
+  hold 100 or more standard cells (``runs/15_memory_gates.rst``).
+* The static IR drop is read with the block fed over all its M9 pin shapes.
+* The abstract and the timing views have not been used at an SoC top.
+* Five control mutants survive in sign-off, as in the earlier releases, and
+  one more in the whole draw: a sample RAM's memory-gate enable stuck at 1,
+  which the idle checks catch.
+* The data paths' hold buffers rose from 2,445 to 2,999 for a cause not
+  found, and the lanes' nets stay about 11% longer than release 1.0's.

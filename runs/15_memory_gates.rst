@@ -178,9 +178,11 @@ buffers, and a step between nets that meet five or more levels up 1.2 to
      - \-
      - +40.3 ps, +13.9 ps
 
-The data paths keep most of the hold buffers. They rose from 2,445 to 2,999
-because the steps that the scan chains no longer take leave the hold
-repair's data share, and 3,185 is 15 below the aim of 3,200.
+The data paths keep most of the hold buffers, and their count rose from
+2,445 to 2,999. The cause was not found. On release 3.0's placement the
+reassignment alone also raised them, from 2,445 to 2,779, and there the
+setup repair after the tree resized 1,860 cells against 1,030 without it.
+The total of 3,185 is 15 below the aim of 3,200.
 
 Wire
 ----
@@ -400,11 +402,27 @@ the same figures, which ``runs/signoff.csv`` now holds.
 DRC
 ---
 
-Run 33 holds the DRC draws on run 31's final GDS.
+Run 33 holds the DRC draws on run 31's final GDS, which the release run
+rebuilt with the same sum. Run 32's default draw and seeds 1 to 9
+(``signoff run ... --only drc --seed N``) all passed, and
+``scripts/drc_windows.py`` unites them:
+
+.. code-block:: text
+
+   union of 10 runs: 142 of 221 windows checked, 79 unchecked
+   windows by standard cells held (taps, fill and decap aside), in the new DEF
+     0              60 windows,    6 checked
+     1 to 99        46 windows,   25 checked
+     100 or more   115 windows,  111 checked
+
+As for release 3.0, the draw favours windows with logic, and 54 of the 60
+windows without standard cells were never checked. The router's check of
+the final database and sign-off's ``routing`` check found no violation.
 
 Not checked
 -----------
 
-The cause of the lanes' longer nets was not looked into. The power figures
+DRC on every window was not run (above). The cause of the lanes' longer
+nets and of the data paths' added hold buffers was not looked into. The power figures
 rest on the SRAM models and on a workload run without cell delays, so
 glitch power is left out.

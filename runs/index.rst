@@ -368,7 +368,8 @@ recorded sign-off run.
      - ``runs/15_memory_gates.rst``
    * - 33
      - ``3faa38f``
-     - DRC of run 31's GDS, seeds 1 to 9
+     - DRC of run 31's GDS, seeds 1 to 9 (each PASS; with run 32's draw,
+       142 of 221 windows)
      - \-
      - \-
      - \-
@@ -376,6 +377,17 @@ recorded sign-off run.
      - \-
      - \-
      - ``runs/15_memory_gates.rst``
+   * - 34
+     - ``29fa33e``
+     - releases 1.0, 1.1, 2.0, 3.0 and 3.1: ``make signoff`` from a clean
+       clone with ``--release`` (SIGNOFF PASS for all five configurations)
+     - +41.6 (3.1)
+     - 0
+     - +36.4 / +16.0 (3.1)
+     - 0
+     - 0
+     - 5,803.6 (3.1)
+     - ``runs/16_release_3_1.rst``
 
 ``runs/04_checks_seen_to_fail.rst`` records how each of the project's own
 checks was seen to fail on a damaged input, and
