@@ -344,3 +344,104 @@ power-up either reset may be applied alone, as the table below gives.
        transfer after the reset has completed
 
 No port accepts or offers a transfer while the logic behind it is in reset.
+
+Four-detector cluster
+---------------------
+
+The cluster ``galingale_quad`` carries four detectors behind one set of pins.
+Detector k has its own sample and LLR ports, named as the block's with the
+prefix ``detk_``, and the four share one register port, the clocks, the
+resets and the test ports. Each detector behaves as the sections above
+describe, with the differences below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - ``detk_smp_valid``, ``detk_smp_ready``, ``detk_smp_first``,
+       ``detk_smp_data`` (k = 0 to 3)
+     - as ``smp_*``
+     - as ``smp_*``
+     - ``clk``
+     - Sample port of detector k
+   * - ``detk_llr_valid``, ``detk_llr_ready``, ``detk_llr_first``,
+       ``detk_llr_last``, ``detk_llr_data`` (k = 0 to 3)
+     - as ``llr_*``
+     - as ``llr_*``
+     - ``clk``
+     - LLR port of detector k
+   * - ``reg_addr``
+     - in
+     - 6
+     - ``reg_clk``
+     - ``[5:4]`` detector, ``[3:0]`` register address
+   * - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_wdata``,
+       ``reg_ack``, ``reg_rdata``
+     - as the block's
+     - as the block's
+     - as the block's
+     - Register port of all four detectors
+   * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - as the block's
+     - Shared by all four detectors
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 32
+     - both
+     - Cluster scan chains
+
+Every output of the cluster comes from one of its own flip-flops, and
+``detk_smp_ready``, ``detk_llr_valid`` and ``reg_ack`` are ANDed after their
+flip-flops with the cluster's synchronized reset.
+
+Sample and LLR ports of the cluster
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each sample and LLR port passes through a two-entry register slice. The
+handshake rules of the block hold at the cluster's pins, and with ``valid``
+and ``ready`` held high a port moves one beat per cycle. Each slice adds one
+``clk`` cycle of latency.
+
+``detk_smp_ready`` comes from the slice and not from the detector. The slice
+takes up to two beats that the detector has not yet accepted, for example in
+the first cycles after a core reset, while the detector waits for its
+settings. A beat is accepted by detector k only when it leaves the slice, and
+the rules of `Ordering`_ apply at that moment. An apply requested after a
+``smp_first`` beat transferred at ``detk_smp_*`` can therefore still reach
+that segment while the beat waits in the slice. To change the settings from a
+given segment on, you follow the block's procedure and send that segment's
+``smp_first`` beat only after the apply's ``reg_ack``.
+
+Register port of the cluster
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An access is the block's four-phase handshake. ``reg_addr[5:4]`` selects
+detector k and ``reg_addr[3:0]`` its register in the map of `Registers`_, so
+register r of detector k is at address 16k + r (``ITER`` of detector 2 is at
+33). A write reaches the selected detector alone, and each detector keeps its
+own staging registers, active settings and status. The cluster registers the
+port in both directions, so ``reg_ack`` rises four or more ``reg_clk`` cycles
+after ``reg_req`` and falls four cycles after ``reg_req`` falls. ``reg_rdata``
+is valid while ``reg_ack`` is high after a read.
+
+Resets and scan of the cluster
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` and ``reg_rst_n`` reset all four detectors and the cluster's own
+logic together, and no detector can be reset alone. The rules of `Resets`_
+apply, except that ``detk_smp_ready`` rises at the first ``clk`` edge after a
+core reset ends (see above). Beats held in the slices are discarded with the
+detectors' segments.
+
+Cluster chain i runs from ``scan_in[i]`` through chain i of detectors 0, 1, 2
+and 3, then through the cluster's own flip-flops to ``scan_out[i]``. Chain 0
+runs on ``reg_clk`` and the other chains on ``clk``. You shift the cluster as
+you shift the block, with ``scan_en`` and ``test_mode`` held at 1, and in
+functional use you hold ``scan_en``, ``test_mode`` and every ``scan_in`` at
+0.

@@ -650,3 +650,252 @@ edges face no macro closer than 13.5 um.
 The power grid is release 1.0's with M8 straps at twice the mesh's density,
 and the M7 and M9 mesh stands 3 um further east. At release 1.0's offset no
 VSS strap of the mesh crosses either regfile column of the narrower core.
+
+Four-detector cluster
+---------------------
+
+Release 4.0 is the four-detector cluster ``galingale_quad`` (``rtl/quad/``).
+It holds four copies of release 3.1's block, ``u_det[0]`` to ``u_det[3]`` of
+``galingale_det`` with no parameter override, and each copy is the hardened
+block of ``galingale_det_c65lp``. The detectors are release 3.1's as released
+and work as the rest of this document describes. No functional path runs
+between two of them. They share ``clk``, ``reg_clk``, both resets,
+``scan_en`` and ``test_mode``. Around them the cluster adds a register slice on
+every sample and LLR port, one register port for all four, reset
+synchronizers of its own and the scan stitching. Port behaviour at the
+cluster is in ``doc/interface.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Use
+   * - ``detk_smp_valid``, ``detk_smp_ready``, ``detk_smp_first`` and
+       ``detk_smp_data[63:0]``, for k = 0 to 3
+     - west
+     - Sample port of detector k, near the block's own pin heights
+   * - ``detk_llr_valid``, ``detk_llr_ready``, ``detk_llr_first``,
+       ``detk_llr_last`` and ``detk_llr_data[47:0]``, for k = 0 to 3
+     - east
+     - LLR port of detector k, near the block's own pin heights
+   * - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``,
+       ``reg_addr[5:0]``, ``reg_wdata[15:0]``, ``reg_ack``,
+       ``reg_rdata[15:0]``
+     - north
+     - The one register port. ``reg_addr[5:4]`` selects the detector and
+       ``reg_addr[3:0]`` its register
+   * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[31:0]``,
+       ``scan_out[31:0]``
+     - south
+     - Core clock, core reset and test
+
+Register slices
+~~~~~~~~~~~~~~~
+
+Sample port k passes through ``u_smp_slice_k`` (``quad_slice`` with
+``WIDTH`` = 65, ``smp_first`` above ``smp_data``) and LLR port k through
+``u_llr_slice_k`` (``WIDTH`` = 50, ``llr_first`` and ``llr_last`` above
+``llr_data``). Each is a two-entry valid/ready slice whose data, valid and
+ready all come from registers, and no combinational path crosses it.
+
+The output entry loads a beat whenever it is empty or its beat transfers. A
+beat accepted while the output stalls goes to the second entry, and ready
+falls until that beat has moved on to the output entry, which it does ahead of
+any new beat. The second entry loads every accepted beat, and its data are
+used only when the output stalled. Neither data gate depends on the ready from
+downstream, which arrives late from a block or a port. The output entry holds
+a stalled beat through its own multiplexer instead. A slice passes one beat per cycle and neither loses nor repeats
+one. Each slice adds one cycle of latency, so a segment's LLRs leave the
+cluster two ``clk`` cycles later than they would leave a block fed at its own
+ports, and the throughput is the block's.
+
+The cluster's workload run sets all four detectors to three iterations and
+prints ``FIGURE segment_cycles N``, the largest of the four detectors'
+steady-state segment times, which must be at most 7,800.
+
+Register port
+~~~~~~~~~~~~~
+
+``u_reg_port`` (``quad_reg_port``) registers the register port in both
+directions. On the way in it registers ``reg_req``, and it loads
+``reg_addr``, ``reg_we`` and ``reg_wdata`` in every cycle in which ``reg_req``
+is high. The registered request goes to the detector that ``reg_addr[5:4]``
+selects, and the registered ``reg_addr[3:0]``, ``reg_we`` and ``reg_wdata`` go
+to all four. On the way out it registers the acknowledge and the read data.
+Each direction adds one ``reg_clk`` cycle, so an access takes two ``reg_clk``
+cycles longer than at a block's own port.
+
+The acknowledge is the OR of the four detectors' ``reg_ack``, and the read
+data are the OR of each detector's ``reg_rdata`` ANDed with that detector's
+own ``reg_ack``. The answer is taken without the address because it can
+outlast the request. The requester holds the fields only while ``reg_req`` is
+high, and a detector lowers its ``reg_ack`` two ``reg_clk`` cycles after its
+request falls. A new request starts only after the cluster's ``reg_ack`` has
+fallen, which is one cycle after the last detector's acknowledge fell, so at
+most one detector acknowledges at any time and the OR passes that detector's
+answer alone.
+
+The cluster's register map is the block's with ``reg_addr[5:4]`` added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address bits
+     - Selects
+   * - ``reg_addr[5:4]``
+     - Detector k (``u_det[k]``)
+   * - ``reg_addr[3:0]``
+     - The register of that detector, as in the block's map
+       (``doc/interface.rst``)
+
+Clocks, resets and modes of the cluster
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cluster has the block's clocks and modes. In ``func``, ``clk`` runs at
+0.941 ns and ``reg_clk`` at 4.0 ns, and in ``shift`` both run at 10 ns. Case
+analysis holds ``scan_en`` and ``test_mode`` as in the block (0 in ``func``
+and 1 in ``shift``).
+
+``rst_n`` and ``reg_rst_n`` go to every detector, which synchronizes them
+inside as before. The cluster synchronizes each reset again for its own logic
+with ``det_reset_sync`` (``u_core_reset`` on ``clk`` and ``u_reg_reset`` on
+``reg_clk``), and ``test_mode`` bypasses both. The slices, the register port
+and their port gates use these synchronized resets. The gates are
+``detk_smp_ready``, ``detk_llr_valid`` and ``reg_ack`` at the cluster's pins,
+and each slice's valid and ready toward its detector.
+
+The cluster's synchronizer and a detector's may release one edge apart,
+because each resolves the asynchronous release on its own. No beat is lost
+then, because each side holds its own valid and ready low while it is in
+reset.
+
+Each slice has three clock gates and the register port three, all
+``det_clock_gate`` with ``scan_en`` as the test enable. The domain's
+synchronized reset is ORed into every enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clocks
+     - Enable besides the reset
+   * - ``u_control_gate`` of each slice
+     - The two valid flags and ready
+     - A beat offered at the input, a beat held in either entry, or ready
+       low
+   * - ``u_output_gate`` of each slice
+     - The output entry's data
+     - A beat held in the second entry, or a beat accepted at the input
+   * - ``u_spare_gate`` of each slice
+     - The second entry's data
+     - A beat accepted at the input
+   * - ``u_reg_port/u_field_gate``
+     - The registered detector select, ``reg_we``, ``reg_addr[3:0]`` and
+       ``reg_wdata``
+     - ``reg_req`` high
+   * - ``u_reg_port/u_request_gate``
+     - The registered request
+     - ``reg_req`` high, or the registered request still high
+   * - ``u_reg_port/u_answer_gate``
+     - The registered acknowledge and read data
+     - Any detector's ``reg_ack`` high, or the registered acknowledge still
+       high
+
+A slice is idle while no beat is offered at its input and it holds none. The
+input of a sample slice is ``detk_smp_valid``, and that of an LLR slice is the
+detector's ``llr_valid``. The register port is idle from the ``reg_clk`` edge
+at which ``reg_ack`` falls, or from the end of a register-domain reset,
+until ``reg_req`` rises again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - Reset
+     - While the reset acts
+     - While the unit is idle
+   * - Enable of ``u_control_gate`` in ``u_smp_slice_k`` and
+       ``u_llr_slice_k``
+     - ``rst_n``
+     - High
+     - Low, except in the first ``clk`` cycle after the reset, which raises
+       ready
+   * - Enable of ``u_output_gate`` and ``u_spare_gate`` in every slice
+     - ``rst_n``
+     - High
+     - Low
+   * - Enable of ``u_field_gate``, ``u_request_gate`` and ``u_answer_gate``
+       in ``u_reg_port``
+     - ``reg_rst_n``
+     - High
+     - Low
+
+Scan of the cluster
+~~~~~~~~~~~~~~~~~~~
+
+The cluster keeps the block's 32 chains. Cluster chain i runs from
+``scan_in[i]`` through chain i of detectors 0, 1, 2 and 3 in that order, then
+through the cluster's own flip-flops to ``scan_out[i]``. Chain 0 is the
+register domain and holds the register port's 41 flip-flops. Chains 1 to 31
+share the 944 flip-flops of the slices. The
+reset synchronizers (four flip-flops) stay off the chains. The cluster's
+flip-flops are swapped for scan flip-flops after the floorplan and stitched
+after global placement, and until then the RTL connects ``scan_out`` to
+detector 3's chains.
+
+The scan flip-flop (``SDFHx1`` to ``SDFHx4``) has only the inverting output
+``QN``, so each flip-flop inverts the bit that it passes on. The four
+detectors are one layout and add an even number of flip-flops to every chain.
+``scan_out[i]`` therefore carries the shifted-in pattern inverted when the
+cluster's own part of chain i is odd, as on chain 0. A lockup latch is placed
+between two detectors only where hold in ``shift`` needs one.
+
+Port budgets of the cluster
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets are the block's shares of the period of each port's clock, with a
+minimum delay of 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func``
+     - ``shift``
+   * - ``detk_smp_*``
+     - ``clk``
+     - 40%
+     - 50%
+   * - ``detk_llr_*``
+     - ``clk``
+     - 45%
+     - 50%
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
+       ``reg_rdata``
+     - ``reg_clk``
+     - 50%
+     - 50%
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - ``reg_clk``
+     - 50%
+     - 50%
+   * - ``scan_in[31:1]``, ``scan_out[31:1]``, ``scan_en``, ``test_mode``
+     - ``clk``
+     - 50%
+     - 50%
+
+Every budget counts from the mean clock arrival at the cluster's own
+registers. Sign-off leaves hardened blocks out of a clock's sinks, so only
+the cluster's registers set that reference. That is why every sample, LLR
+and register port and every ``scan_out`` starts or ends at a register of the
+cluster. ``scan_in[i]`` goes straight to detector 0's chain i, where the
+block's Liberty arcs at ``scan_in`` time it.
+
+The top's clock tree aims the slices at the mean register arrival inside the
+blocks, which is each block's ``clk`` pin arrival plus the block's insertion
+delay from the clock-tree-path arcs of its Liberty views. A path between a
+slice and a block pin then sees the clock as it would inside the block.
+The four blocks' ``clk`` pins must lie within 10 ps of each other at SS and
+FF, and their ``reg_clk`` pins within 20 ps.
