@@ -29,8 +29,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Infer clock gates on enabled registers
-set_clock_gating -cells $clock_gate_cell
+# Infer clock gates on enabled registers, where the settings let synthesis add them
+if {![info exists infer_clock_gates] || $infer_clock_gates} {
+    set_clock_gating -cells $clock_gate_cell
+}
 
 # Constrain with the test inputs free, as the layout does
 set ::test_inputs_free 1
