@@ -326,6 +326,7 @@ signoff: $(FINAL_DIR)/$(DESIGN).gds $(VIEWS_MANIFEST) $(ECO_FINAL_DIR)/$(DESIGN)
 	  $(MAKE) --no-print-directory signoff-scripts || status=1; \
 	  $(MAKE) --no-print-directory eco-signoff || status=1; \
 	  for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade signoff || status=1; done; \
+	  $(MAKE) --no-print-directory quad-signoff || status=1; \
 	  exit $$status
 else
 signoff: $(FINAL_DIR)/$(DESIGN).gds $(VIEWS_MANIFEST) $(GRADE_DESIGN) base-final slot-final
@@ -627,3 +628,186 @@ eco-signoff-scripts: $(ECO_BUILD)/15_final.odb $(ECO_NETLIST)
 	$(MAKE) --no-print-directory vt-mix leakage CHECK_DB=$(ECO_BUILD)/15_final.odb CHECKS=$(ECO_DIR)/checks
 	$(MAKE) --no-print-directory hold-report HOLD_DB=$(ECO_BUILD)/15_final.odb CHECKS=$(ECO_DIR)/checks
 	BUILD_DIR=$(ECO_BUILD) STAGE=15_final PARASITICS=spef $(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(ECO_BUILD)/clock_report.log | grep -E '^(insertion|port skew|sram|clock pin|hold)'
+
+# The four-detector cluster (release 4.0): release 3.1's block four times as a
+# hardened macro, from the views of its build, behind the cluster's registered
+# ports. Its stages run in a folder of their own with the cluster's overlay on the
+# flow's settings, and reuse the block's stage scripts where they serve.
+QUAD := galingale_quad
+QUAD_DIR := build/quad
+QUAD_BUILD ?= $(QUAD_DIR)/flow
+QUAD_STAMPS := $(QUAD_BUILD)/stamps
+QUAD_DESIGN := $(QUAD_DIR)/design.json
+QUAD_CONFIG := signoff/$(QUAD).toml
+QUAD_SIGNOFF_OUT := build/signoff/$(QUAD)
+QUAD_NETLIST := $(QUAD_BUILD)/synth/$(QUAD).synth.v
+QUAD_FINAL_DIR := $(QUAD_BUILD)/final
+QUAD_RTL_OWN := rtl/quad/quad_slice.v rtl/quad/quad_reg_port.v rtl/quad/galingale_quad.v
+QUAD_RTL = $(MEMGATE_TREE)/rtl/det_reset_sync.v $(MEMGATE_TREE)/rtl/det_clock_gate.v $(QUAD_RTL_OWN)
+QUAD_BLOCK_VIEWS := build/grades/c65lp/flow/views
+QUAD_SETTINGS := flow/settings.tcl flow/grades/quad.tcl constraints/$(QUAD).func.sdc constraints/$(QUAD).shift.sdc
+QUAD_COMMON := $(QUAD_SETTINGS) flow/common.tcl $(QUAD_BLOCK_VIEWS)/galingale_det.manifest
+QUAD_ENV := GRADE=quad BUILD_DIR=$(QUAD_BUILD) NETLIST=$(QUAD_NETLIST) THREADS=$(THREADS)
+quad_setting = $(shell echo 'source flow/settings.tcl; puts [concat $(1)]' | GRADE=quad $(TCLSH))
+
+QUAD_STAGES := 1_floorplan 2_macros 3_pins 4_scan 5_taps 6_grid 7_place 8_spares 9_repair 10_detail \
+               11_cts 12_groute 13_droute 13_vt 13_hold 14_fill 15_final
+quad_script_1_floorplan := flow/quad/floorplan.tcl
+quad_script_2_macros := flow/quad/macros.tcl
+quad_script_3_pins := flow/quad/pins.tcl
+quad_script_6_grid := flow/quad/power.tcl
+# The chains stage writes the database that the repair stage opens
+quad_script_8_spares := flow/quad/scan_chains.tcl
+quad_script_11_cts := flow/quad/cts.tcl
+quad_script_13_vt := flow/quad/routed.tcl
+quad_script_14_fill := flow/quad/fill.tcl
+$(foreach stage,$(QUAD_STAGES),$(if $(quad_script_$(stage)),,$(eval quad_script_$(stage) := $(script_$(stage)))))
+
+quad_inputs_synth := $(QUAD_RTL) tools/synth.tcl $(QUAD_SETTINGS) $(QUAD_BLOCK_VIEWS)/galingale_det.manifest
+quad_inputs_1_floorplan := $(quad_script_1_floorplan) $(QUAD_NETLIST) $(QUAD_COMMON)
+previous := 1_floorplan
+$(foreach stage,$(filter-out 1_floorplan,$(QUAD_STAGES)),\
+  $(eval quad_inputs_$(stage) := $(quad_script_$(stage)) $(QUAD_BUILD)/$(previous).odb $(QUAD_COMMON))\
+  $(eval previous := $(stage)))
+quad_inputs_11_cts += flow/quad/block_insertion.tcl
+
+.PHONY: quad-design quad-synth quad-floorplan quad-place quad-dplace quad-cts quad-groute quad-droute quad-final quad-gds \
+        quad-views quad-bench quad-bench-runs quad-signoff quad-image quad-block
+quad-design: $(QUAD_DESIGN)
+$(QUAD_DESIGN): $(MEMGATE_DESIGN) scripts/quad_design.py
+	$(PYTHON) scripts/quad_design.py $(MEMGATE_DESIGN) --output $@
+
+# The block's views, built whole before the cluster
+ifeq ($(GRADE),)
+quad-block: $(QUAD_BLOCK_VIEWS)/galingale_det.manifest
+$(QUAD_BLOCK_VIEWS)/galingale_det.manifest: FORCE
+	@$(MAKE) --no-print-directory GRADE=c65lp views
+endif
+
+$(addprefix $(QUAD_STAMPS)/,synth $(QUAD_STAGES)): $(QUAD_STAMPS)/%: $$(quad_inputs_$$*) FORCE
+	@mkdir -p $(QUAD_STAMPS)
+	@$(HASH) $(quad_inputs_$*) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "cluster $*: inputs changed"; fi
+
+quad-synth: $(QUAD_NETLIST)
+$(QUAD_NETLIST): $(QUAD_STAMPS)/synth
+	@mkdir -p $(QUAD_BUILD)/synth
+	@echo "== cluster synthesis"
+	@$(QUAD_ENV) $(SYNTH_RUN) $(QUAD_BUILD)/synth $(QUAD_RTL) > $(QUAD_BUILD)/synth/synth.log 2>&1 || (tail -20 $(QUAD_BUILD)/synth/synth.log; exit 1)
+	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(QUAD_BUILD)/synth/synth.log
+
+$(patsubst %,$(QUAD_BUILD)/%.odb,$(QUAD_STAGES)): $(QUAD_BUILD)/%.odb: $(QUAD_STAMPS)/%
+	@echo "== cluster $*"
+	@start=$$(date +%s); $(QUAD_ENV) $(PNR_RUN) $(quad_script_$*) > $(QUAD_BUILD)/$*.log 2>&1 || { tail -20 $(QUAD_BUILD)/$*.log; exit 1; }; \
+	  echo "$* $$(( $$(date +%s) - start )) s" >> $(QUAD_BUILD)/times.txt
+
+quad-floorplan: $(QUAD_BUILD)/6_grid.odb
+quad-place: $(QUAD_BUILD)/8_spares.odb
+quad-dplace: $(QUAD_BUILD)/10_detail.odb
+quad-cts: $(QUAD_BUILD)/11_cts.odb
+quad-groute: $(QUAD_BUILD)/12_groute.odb
+quad-droute: $(QUAD_BUILD)/13_droute.odb
+quad-final: $(QUAD_BUILD)/15_final.odb
+
+# GDS of the cluster, with the block's GDS merged
+quad-gds: $(QUAD_FINAL_DIR)/$(QUAD).gds
+$(QUAD_FINAL_DIR)/$(QUAD).gds: $(QUAD_BUILD)/15_final.odb flow/stream_gds.py $(QUAD_SETTINGS) $(QUAD_BLOCK_VIEWS)/galingale_det.manifest
+	@echo "== cluster gds"
+	@GDS_DEF=$(QUAD_FINAL_DIR)/$(QUAD).def GDS_OUT=$@ \
+	  GDS_TECH="$(call quad_setting,$$gds_tech)" \
+	  GDS_LEFS="$(call quad_setting,$$tech_lef $$cell_lefs $$macro_lefs)" \
+	  GDS_CELLS="$(call quad_setting,$$cell_gds)" \
+	  GDS_ALLOW_EMPTY="$(call quad_setting,$$gds_allow_empty)" \
+	  $(GDS_RUN) flow/stream_gds.py > $(QUAD_BUILD)/gds.log 2>&1 || (tail -20 $(QUAD_BUILD)/gds.log; exit 1)
+	@tail -3 $(QUAD_BUILD)/gds.log
+
+# Picture of the routed cluster
+quad-image: $(QUAD_FINAL_DIR)/$(QUAD).png
+$(QUAD_FINAL_DIR)/$(QUAD).png: $(QUAD_BUILD)/15_final.odb scripts/layout_image.tcl
+	GRADE=quad IMAGE_DEF=$(QUAD_FINAL_DIR)/$(QUAD).def IMAGE_PNG=$(abspath $@) $(IMAGE_RUN) scripts/layout_image.tcl
+
+# Sign-off's bench of the cluster, without and with coverage and mutants
+quad-bench-runs: $(QUAD_DESIGN)
+	$(SIGNOFF_RUN) $(QUAD_CONFIG) --only lock,design,bench --out build/signoff_quad_bench_runs
+
+quad-bench: $(QUAD_DESIGN)
+	$(SIGNOFF_RUN) $(QUAD_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_quad_bench
+
+# Hand-off views of the cluster, as the block's
+QUAD_VIEWS_DIR := $(QUAD_BUILD)/views
+QUAD_VIEW_FILES := $(QUAD).odb $(QUAD).gds $(QUAD).lef $(QUAD).v $(QUAD).physical.v \
+                   $(foreach corner,$(VIEW_CORNERS),$(QUAD)_$(corner).lib $(QUAD).$(corner).spef) \
+                   $(foreach mode,$(VIEW_MODES),$(QUAD).$(mode).sdc) \
+                   $(foreach stage,$(VIEW_STAGES),vt_mix.$(stage).rpt leakage.$(stage).rpt)
+QUAD_VIEW_INPUTS := flow/views.tcl scripts/views_manifest.py scripts/vt_mix.tcl scripts/leakage.tcl $(QUAD_COMMON)
+quad-views: $(QUAD_VIEWS_DIR)/$(QUAD).manifest
+$(QUAD_VIEWS_DIR)/$(QUAD).manifest: $(QUAD_BUILD)/13_droute.odb $(QUAD_BUILD)/15_final.odb $(QUAD_FINAL_DIR)/$(QUAD).gds $(QUAD_VIEW_INPUTS)
+	@echo "== views of the cluster"
+	@rm -rf $(QUAD_VIEWS_DIR) $(QUAD_BUILD)/views_work && mkdir -p $(QUAD_VIEWS_DIR) $(QUAD_BUILD)/views_work
+	cp $(QUAD_BUILD)/15_final.odb $(QUAD_VIEWS_DIR)/$(QUAD).odb
+	cp $(QUAD_FINAL_DIR)/$(QUAD).gds $(QUAD_VIEWS_DIR)/$(QUAD).gds
+	@for view in layout $(VIEW_MODES) $(VIEW_CORNERS); do \
+	  echo "view $$view"; \
+	  $(QUAD_ENV) VIEW=$$view $(PNR_RUN) flow/views.tcl > $(QUAD_BUILD)/views_work/$$view.log 2>&1 || { tail -20 $(QUAD_BUILD)/views_work/$$view.log; exit 1; }; \
+	done
+	@for stage in $(VIEW_STAGES); do \
+	  $(QUAD_ENV) VT_INPUT=$(QUAD_BUILD)/$$stage.odb $(PNR_RUN) scripts/vt_mix.tcl > $(QUAD_BUILD)/views_work/vt_mix.$$stage.log 2>&1 || { tail -20 $(QUAD_BUILD)/views_work/vt_mix.$$stage.log; exit 1; }; \
+	  grep -E '$(REPORT_LINES)' $(QUAD_BUILD)/views_work/vt_mix.$$stage.log > $(QUAD_VIEWS_DIR)/vt_mix.$$stage.rpt || exit 1; \
+	  $(QUAD_ENV) LEAKAGE_INPUT=$(QUAD_BUILD)/$$stage.odb $(PNR_RUN) scripts/leakage.tcl > $(QUAD_BUILD)/views_work/leakage.$$stage.log 2>&1 || { tail -20 $(QUAD_BUILD)/views_work/leakage.$$stage.log; exit 1; }; \
+	  grep -E '$(REPORT_LINES)' $(QUAD_BUILD)/views_work/leakage.$$stage.log > $(QUAD_VIEWS_DIR)/leakage.$$stage.rpt || exit 1; \
+	done
+	$(PYTHON) scripts/views_manifest.py $(QUAD_VIEWS_DIR) $(QUAD_VIEW_FILES) --output $@
+
+# Bump grid of the cluster's IR analysis, at a pitch on each rail (QUAD_BUMP_PITCH)
+QUAD_BUMP_PITCH ?= 60
+QUAD_BUMPS := $(QUAD_DIR)/bumps.toml
+quad-bumps: $(QUAD_BUMPS)
+$(QUAD_BUMPS): $(QUAD_FINAL_DIR)/$(QUAD).gds scripts/bump_sources.py FORCE
+	$(PYTHON) scripts/bump_sources.py $(QUAD_FINAL_DIR)/$(QUAD).def --pitch $(QUAD_BUMP_PITCH) --output $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+# The cluster's own checks: idle levels of its clock gates, scan shift through
+# the four blocks' final netlists, and the IR drop of cluster and block added
+.PHONY: quad-idle quad-scan-shift quad-ir-sum quad-signoff-scripts quad-bumps quad-flat-timing quad-clock-report
+quad-idle: $(QUAD_DESIGN)
+	IDLE_BUILD=$(abspath $(QUAD_DIR)/idle) SIM_BUILD=$(abspath $(SIM_BUILD)) SIM_RUN=$(abspath $(SIM_RUN)) tests/quad_idle/run.sh
+
+quad-scan-shift: $(QUAD_FINAL_DIR)/$(QUAD).gds
+	$(PYTHON) scripts/scan_shift.py --netlist $(QUAD_FINAL_DIR)/$(QUAD).v --top $(QUAD) \
+	  --blocks $(QUAD_BLOCK_VIEWS)/galingale_det.v --rtl rtl/galingale_det.v --max-length 0 --work $(QUAD_DIR)/checks/scan
+
+quad-ir-sum:
+	$(PYTHON) scripts/ir_sum.py $(QUAD_SIGNOFF_OUT)/report.json build/signoff/$(DESIGN)_c65lp/report.json
+
+# Sign-off of the cluster, after the block's, then the project's own checks
+quad-signoff: $(QUAD_VIEWS_DIR)/$(QUAD).manifest $(QUAD_BUMPS) $(QUAD_DESIGN)
+	@status=0; \
+	  $(SIGNOFF_RUN) $(QUAD_CONFIG) --out $(QUAD_SIGNOFF_OUT) || status=1; \
+	  $(MAKE) --no-print-directory quad-signoff-scripts || status=1; \
+	  exit $$status
+
+quad-signoff-scripts: $(QUAD_BUILD)/15_final.odb
+	@status=0; \
+	  $(MAKE) --no-print-directory quad-idle || status=1; \
+	  $(MAKE) --no-print-directory quad-scan-shift || status=1; \
+	  $(MAKE) --no-print-directory quad-ir-sum || status=1; \
+	  $(MAKE) --no-print-directory quad-clock-report || status=1; \
+	  $(MAKE) --no-print-directory quad-flat-timing || status=1; \
+	  exit $$status
+
+# Flat timing of the cluster (each block's netlist and SPEF under its instance)
+# and the same path classes with the blocks' Liberty views, in both modes at SS
+# and FF, with their differences by class; the clock report of the blocks' pins
+QUAD_TIMING_DIR := $(QUAD_DIR)/checks/timing
+quad-flat-timing: $(QUAD_BUILD)/15_final.odb
+	@mkdir -p $(QUAD_TIMING_DIR)
+	@status=0; for mode in func shift; do for corner in SS FF; do \
+	  $(QUAD_ENV) MODE=$$mode CORNER=$$corner $(PNR_RUN) scripts/quad_flat_timing.tcl > $(QUAD_TIMING_DIR)/flat_$${mode}_$${corner}.log 2>&1 || { tail -5 $(QUAD_TIMING_DIR)/flat_$${mode}_$${corner}.log; status=1; }; \
+	  $(QUAD_ENV) MODE=$$mode CORNER=$$corner $(PNR_RUN) scripts/quad_view_timing.tcl > $(QUAD_TIMING_DIR)/view_$${mode}_$${corner}.log 2>&1 || { tail -5 $(QUAD_TIMING_DIR)/view_$${mode}_$${corner}.log; status=1; }; \
+	done; done; \
+	$(PYTHON) scripts/quad_timing_compare.py --logs $(QUAD_TIMING_DIR) | tee $(QUAD_TIMING_DIR)/compare.txt || status=1; \
+	exit $$status
+
+quad-clock-report: $(QUAD_BUILD)/15_final.odb
+	@mkdir -p $(QUAD_DIR)/checks
+	$(QUAD_ENV) $(PNR_RUN) scripts/quad_clock_report.tcl 2>&1 | tee $(QUAD_DIR)/checks/clock_report.log | grep -E '^(clock|PASS|FAIL|Error)'

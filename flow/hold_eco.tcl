@@ -25,8 +25,12 @@ foreach inst [$block getInsts] {
 
 # Pad the ends that read under the margin on the extracted wires. Sign-off reads
 # hold about 2 ps lower than the router's extraction, so the margin stands above
-# the 10 ps that the block keeps.
+# the 10 ps that the block keeps. Where the settings give a routed setup margin,
+# setup is repaired first.
 global_route -start_incremental
+if {[info exists routed_setup_margin]} {
+    repair_timing -setup -setup_margin $routed_setup_margin
+}
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $routed_hold_margin
 set_dont_use $hold_cells

@@ -121,6 +121,15 @@ foreach line $lines {
                 }
             }
         }
+        # A hardened block inside carries M8 straps of its own, which the writer
+        # does not see: block the M8 over each such block's outline
+        if {[info exists abstract_block_m8] && $abstract_block_m8} {
+            foreach inst [$block getInsts] {
+                if {[[$inst getMaster] getName] ni $macro_masters} continue
+                set box [$inst getBBox]
+                lappend kept "     RECT  [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] ;"
+            }
+        }
         set in_obs 0
         set keep 1
     } elseif {$in_obs && !$keep} {

@@ -19,6 +19,7 @@ MODEL_FILES = (
     "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
     "empty.v",
 )
+BENCH_SIGNALS = ("clk", "reg_clk", "scan_en", "test_mode", "scan_in", "scan_out")
 TOKEN = re.compile(r"""
     (?P<space>\s+)
   | (?P<comment>//[^\n]*|/\*.*?\*/)
@@ -105,6 +106,18 @@ def model_outputs(paths):
             elif direction == "output" and kind == "name" and value not in ("wire", "reg", "logic", "signed"):
                 outputs[module].add(value)
     return outputs
+
+
+def module_names(path):
+    with open(path) as handle:
+        stream = tokens(handle.read())
+    names = []
+    for kind, value in stream:
+        if names and names[-1] is None:
+            names[-1] = value
+        elif kind == "name" and value == "module":
+            names.append(None)
+    return names
 
 
 class Netlist:
@@ -260,6 +273,13 @@ class Design:
         bits = self.netlist.instances[name][1].get(pin, [])
         return bits[0] if len(bits) == 1 else None
 
+    def bit(self, name, pin, index):
+        bits = self.netlist.instances[name][1].get(pin, [])
+        return bits[len(bits) - 1 - index] if index < len(bits) else None
+
+    def pin_label(self, name, pin, index):
+        return "%s[%d]" % (pin, index) if len(self.netlist.instances[name][1].get(pin, [])) > 1 else pin
+
     # Follow a net back through aliases, buffers and inverters to its source
     def source(self, net, gates=False):
         inverted = 0
@@ -280,7 +300,7 @@ class Design:
             driver = self.drivers.get(net)
             if driver is None:
                 return ("open", net, inverted)
-            name, pin, _ = driver
+            name, pin, index = driver
             master = self.master(name)
             if re.match(r"(BUF|HB)", master):
                 net = self.pin(name, "A")
@@ -290,21 +310,51 @@ class Design:
             elif gates and master.startswith("ICG"):
                 net = self.pin(name, "CLK")
             else:
-                return ("cell", (name, pin), inverted)
+                return ("cell", (name, pin, index), inverted)
 
     def is_scan_flop(self, name):
         return self.master(name).startswith("SDF")
 
     def clock_of(self, name):
-        kind, where, _ = self.source(self.pin(name, "CLK"), gates=True)
+        return self.clock_at(self.pin(name, "CLK"))
+
+    def clock_at(self, net):
+        kind, where, _ = self.source(net, gates=True)
         return re.sub(r"\[\d+\]$", "", where) if kind == "port" else "%s %s" % (kind, where)
+
+    # Carry a clock port of a block instance back to the top
+    def block_clock(self, name, clock):
+        if " " in clock or self.pin(name, clock) is None:
+            return "%s/%s" % (name, clock)
+        return self.clock_at(self.pin(name, clock))
+
+
+class Block:
+    def __init__(self, path, module, outputs):
+        self.path = path
+        self.module = module
+        self.netlist = Netlist(path, module)
+        self.design = Design(self.netlist, outputs)
+        ports = self.netlist.ports
+        if "scan_in" not in ports or "scan_out" not in ports:
+            raise CheckError("block %s has no scan_in or scan_out port" % module)
+        self.outputs = {port for port, (direction, _) in ports.items() if direction == "output"}
+        self.chains = trace_chains(self.design, len(ports["scan_out"][1] or [0]))
+        self.scan_flops = [name for name in self.netlist.instances if self.design.is_scan_flop(name)]
+        self.plain_flops = [name for name, (master, _) in self.netlist.instances.items() if master.startswith("DFF")]
 
 
 # Derive every chain from its scan_out bit back to its scan_in bit
-def trace_chains(design, count):
+def trace_chains(design, count, blocks=None):
+    blocks = blocks or {}
     chains = []
     for chain in range(count):
         members = []
+        seen = set()
+        visits = []
+        latches = []
+        clocks = set()
+        own = 0
         inverted = 0
         problem = None
         kind, where, parity = design.source("scan_out[%d]" % chain)
@@ -317,28 +367,65 @@ def trace_chains(design, count):
             if kind != "cell":
                 problem = "reaches %s %s" % (kind, where)
                 break
-            name, pin = where
+            name, pin, index = where
+            master = design.master(name)
+
+            # Step through the block's own chain
+            if master in blocks:
+                parts = blocks[master].chains
+                part = parts[index] if pin == "scan_out" and index < len(parts) else None
+                if part is None:
+                    problem = "reaches %s of %s (%s)" % (design.pin_label(name, pin, index), name, master)
+                    break
+                if (name, index) in visits:
+                    problem = "loops at chain %d of %s" % (index, name)
+                    break
+                if part["problem"]:
+                    problem = "chain %d of %s %s" % (index, name, part["problem"])
+                    break
+                visits.append((name, index))
+                members += ["%s/%s" % (name, member) for member in reversed(part["members"])]
+                latches += ["%s/%s" % (name, latch) for latch in part["latches"]]
+                clocks.update(design.block_clock(name, clock) for clock in part["clocks"])
+                inverted ^= part["inverted"]
+                kind, where, parity = design.source(design.bit(name, "scan_in", index))
+                inverted ^= parity
+                continue
+
+            # Pass a lockup latch, which adds no shift cycle
+            if re.match(r"D[HL]L", master) and pin == "Q":
+                latches.append(name)
+                kind, where, parity = design.source(design.pin(name, "D"))
+                inverted ^= parity
+                continue
+
             if not design.is_scan_flop(name):
-                problem = "reaches %s of %s (%s)" % (pin, name, design.master(name))
+                problem = "reaches %s of %s (%s)" % (pin, name, master)
                 break
-            if name in members:
+            if name in seen:
                 problem = "loops at %s" % name
                 break
             members.append(name)
+            seen.add(name)
+            own += 1
+            clocks.add(design.clock_of(name))
             if pin == "QN":
                 inverted ^= 1
             kind, where, parity = design.source(design.pin(name, "SI"))
             inverted ^= parity
         members.reverse()
-        clocks = sorted({design.clock_of(name) for name in members})
+        visits.reverse()
         chains.append({
             "chain": chain,
             "length": len(members),
+            "own": own,
             "inverted": inverted,
-            "clocks": clocks,
+            "clocks": sorted(clocks),
             "first": members[0] if members else "",
             "last": members[-1] if members else "",
             "members": members,
+            "blocks": visits,
+            "latches": latches,
             "problem": problem,
         })
     return chains
@@ -365,6 +452,34 @@ def write_map(path, chains, extra):
         handle.write("  localparam int LENGTH [CHAINS] = '{%s};\n" % lengths)
         handle.write("  localparam bit INVERTED [CHAINS] = '{%s};\n" % inversions)
         handle.write("endpackage\n")
+
+
+# Put the top in place of the testbench's own DUT, with every other input idle
+def write_bench(path, template, top, ports):
+    with open(template) as handle:
+        text = handle.read()
+    match = re.search(r"^( *)(\w+) dut \(\n.*?\n *\);\n", text, re.M | re.S)
+    if not match:
+        raise CheckError("no dut instance in %s" % template)
+    if match.group(2) == top:
+        return template
+    indent = match.group(1)
+    width = max(len(port) for port in ports)
+    connections = []
+    for port, (direction, _) in ports.items():
+        if port in BENCH_SIGNALS:
+            value = port
+        elif direction != "input":
+            value = ""
+        elif port.endswith("rst_n"):
+            value = "1'b1"
+        else:
+            value = "'0"
+        connections.append("%s  .%-*s (%s)" % (indent, width, port, value))
+    instance = "%s%s dut (\n%s\n%s);\n" % (indent, top, ",\n".join(connections), indent)
+    with open(path, "w") as handle:
+        handle.write(text[:match.start()] + instance + text[match.end():])
+    return path
 
 
 def run_simulation(files, work, log_path):
@@ -395,7 +510,9 @@ def main():
     parser.add_argument("--top", default="galingale_det")
     parser.add_argument("--rtl", default="rtl/galingale_det.v", help="source of the SCAN_CHAINS parameter")
     parser.add_argument("--work", default="build/checks/scan")
-    parser.add_argument("--max-length", type=int, default=300)
+    parser.add_argument("--blocks", nargs="+", default=[], metavar="NETLIST",
+                        help="netlists of hardened blocks that the top instantiates, traced and simulated flat")
+    parser.add_argument("--max-length", type=int, default=300, help="longest chain allowed, 0 for no limit")
     parser.add_argument("--extra-cycles", type=int, default=256, help="cycles compared beyond the longest chain")
     parser.add_argument("--cell-models", default=None, help="folder of the ASAP7 cell models")
     args = parser.parse_args()
@@ -409,13 +526,34 @@ def main():
         cell_models = [os.path.join(model_dir, name) for name in MODEL_FILES]
         macro_models = sorted(os.path.join("sim", name) for name in os.listdir("sim")
                               if name.endswith(".v") and name != "icg_cell.v")
-        for path in [args.netlist] + cell_models + macro_models:
+        for path in [args.netlist] + args.blocks + cell_models + macro_models:
             if not os.path.isfile(path):
                 raise CheckError("missing file %s" % path)
         say("reading %s" % args.netlist)
         netlist = Netlist(args.netlist, args.top)
-        design = Design(netlist, model_outputs(cell_models + macro_models))
-        say("instances: %d" % len(netlist.instances))
+        outputs = model_outputs(cell_models + macro_models)
+
+        # Read each block that the top instantiates
+        masters = {master for master, _ in netlist.instances.values()}
+        blocks = {}
+        for path in args.blocks:
+            modules = [name for name in module_names(path) if name in masters]
+            if not modules:
+                raise CheckError("%s holds no module that %s instantiates" % (path, args.top))
+            for module in modules:
+                say("reading block %s from %s" % (module, path))
+                block = Block(path, module, outputs)
+                blocks[module] = block
+                outputs[module] = block.outputs
+                say("block %s: %d instances, %d scan flip-flops, chains %s" % (
+                    module, len(block.netlist.instances), len(block.scan_flops),
+                    " ".join(str(chain["length"]) for chain in block.chains)))
+        design = Design(netlist, outputs)
+        block_instances = sorted((name for name, (master, _) in netlist.instances.items() if master in blocks),
+                                 key=lambda name: [int(part) if part.isdigit() else part
+                                                   for part in re.split(r"(\d+)", name)])
+        say("instances: %d%s" % (len(netlist.instances),
+                                 ", blocks %s" % " ".join(block_instances) if block_instances else ""))
 
         # Count the chains
         expected = rtl_parameter(args.rtl, "SCAN_CHAINS")
@@ -429,30 +567,43 @@ def main():
                             % (len(ports["scan_in"][1] or [0]), count, expected))
 
         # Trace the chains
-        chains = trace_chains(design, count)
+        chains = trace_chains(design, count, blocks)
         chained = {name for chain in chains for name in chain["members"]}
         scan_flops = [name for name in netlist.instances if design.is_scan_flop(name)]
         plain_flops = [name for name, (master, _) in netlist.instances.items() if master.startswith("DFF")]
+        for instance in block_instances:
+            block = blocks[design.master(instance)]
+            scan_flops += ["%s/%s" % (instance, name) for name in block.scan_flops]
+            plain_flops += ["%s/%s" % (instance, name) for name in block.plain_flops]
         off_chain = [name for name in scan_flops if name not in chained]
         say("scan flip-flops: %d, %d of them on chains; plain flip-flops: %d"
             % (len(scan_flops), len(chained), len(plain_flops)))
         if off_chain:
             failures.append("%d scan flip-flops are on no chain, such as %s" % (len(off_chain), off_chain[0]))
+        shared = sum(chain["length"] for chain in chains) - len(chained)
+        if shared:
+            failures.append("%d scan flip-flops are on more than one chain" % shared)
         work = os.path.abspath(args.work)
         os.makedirs(work, exist_ok=True)
         with open(os.path.join(work, "chains.json"), "w") as handle:
-            json.dump([{key: chain[key] for key in ("chain", "length", "clocks", "inverted", "members")}
+            json.dump([{key: chain[key] for key in ("chain", "length", "own", "clocks", "inverted", "blocks",
+                                                    "latches", "members")}
                        for chain in chains], handle, indent=1)
         say("chain map written to %s" % os.path.join(args.work, "chains.json"))
 
         # Map every flavour onto the RVT models, which hold the same functions
-        copy = os.path.join(work, "netlist.v")
-        with open(args.netlist) as source, open(copy, "w") as target:
-            target.write(re.sub(r"_ASAP7_75t_(SL|L|SRAM)\b", "_ASAP7_75t_R", source.read()))
+        copies = []
+        sources = [(args.netlist, "netlist.v")] + [(block.path, block.module + ".v") for block in blocks.values()]
+        for path, name in sources:
+            copy = os.path.join(work, name)
+            with open(path) as source, open(copy, "w") as target:
+                target.write(re.sub(r"_ASAP7_75t_(SL|L|SRAM)\b", "_ASAP7_75t_R", source.read()))
+            copies.append(copy)
         map_file = os.path.join(work, "scan_chain_map.sv")
         write_map(map_file, chains, args.extra_cycles)
-        bench = os.path.join(ROOT, "tests/scan/scan_shift_tb.sv")
-        files = [os.path.abspath(path) for path in cell_models + macro_models] + [copy, map_file, bench]
+        bench = write_bench(os.path.join(work, "scan_shift_tb.sv"), os.path.join(ROOT, "tests/scan/scan_shift_tb.sv"),
+                            args.top, netlist.ports)
+        files = [os.path.abspath(path) for path in cell_models + macro_models] + copies + [map_file, bench]
 
         # Simulate
         log_path = os.path.join(work, "shift.log")
@@ -469,26 +620,34 @@ def main():
 
         # Report each chain
         say("")
-        say("%5s  %6s  %-8s  %-8s  %s" % ("chain", "length", "clock", "output", "result"))
+        row = "%5s  %6s  %5s  %-8s  %-8s  %s" if blocks else "%5s  %6s  %-8s  %-8s  %s"
+        say(row % tuple(["chain", "length"] + (["own"] if blocks else []) + ["clock", "output", "result"]))
         for chain in chains:
             notes = []
             if chain["problem"]:
                 notes.append(chain["problem"])
             if len(chain["clocks"]) != 1:
                 notes.append("mixes clocks %s" % ", ".join(chain["clocks"]))
-            if chain["length"] > args.max_length:
+            if args.max_length and chain["length"] > args.max_length:
                 notes.append("longer than %d" % args.max_length)
             if chain["length"] == 0:
                 notes.append("empty")
+
+            # Expect chain i of every block, in the order of the instance names
+            passed = [name for name, _ in chain["blocks"]]
+            if block_instances and not chain["problem"] and passed != block_instances:
+                notes.append("passes %s instead of %s" % (" ".join(passed) or "no block", " ".join(block_instances)))
+            strays = ["chain %d of %s" % (index, name) for name, index in chain["blocks"] if index != chain["chain"]]
+            if strays:
+                notes.append("takes %s" % ", ".join(strays))
             result = results.get(chain["chain"])
             if result is None:
                 notes.append("no simulation result")
             elif result[1]:
                 notes.append("%d of %d bits wrong%s" % (result[1], result[0], ", " + result[2] if result[2] else ""))
-            say("%5d  %6d  %-8s  %-8s  %s" % (
-                chain["chain"], chain["length"], ",".join(chain["clocks"]) or "-",
-                "inverted" if chain["inverted"] else "true",
-                "FAIL " + "; ".join(notes) if notes else "pass"))
+            say(row % tuple([chain["chain"], chain["length"]] + ([chain["own"]] if blocks else []) + [
+                ",".join(chain["clocks"]) or "-", "inverted" if chain["inverted"] else "true",
+                "FAIL " + "; ".join(notes) if notes else "pass"]))
             if notes:
                 failures.append("chain %d: %s" % (chain["chain"], "; ".join(notes)))
         say("")
