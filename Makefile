@@ -675,6 +675,7 @@ quad_inputs_11_cts += flow/quad/block_insertion.tcl
         quad-views quad-bench quad-bench-runs quad-signoff quad-image quad-block
 quad-design: $(QUAD_DESIGN)
 $(QUAD_DESIGN): $(MEMGATE_DESIGN) scripts/quad_design.py
+	@mkdir -p $(QUAD_DIR)
 	$(PYTHON) scripts/quad_design.py $(MEMGATE_DESIGN) --output $@
 
 # The block's views, built whole before the cluster
@@ -758,8 +759,10 @@ $(QUAD_VIEWS_DIR)/$(QUAD).manifest: $(QUAD_BUILD)/13_droute.odb $(QUAD_BUILD)/15
 	done
 	$(PYTHON) scripts/views_manifest.py $(QUAD_VIEWS_DIR) $(QUAD_VIEW_FILES) --output $@
 
-# Bump grid of the cluster's IR analysis, at a pitch on each rail (QUAD_BUMP_PITCH)
-QUAD_BUMP_PITCH ?= 60
+# Bump grid of the cluster's IR analysis, at a pitch on each rail (QUAD_BUMP_PITCH).
+# 27 um is the largest pitch tried at which the cluster's drop and the block's own
+# stay within 2% together on both rails (runs/17_cluster.rst).
+QUAD_BUMP_PITCH ?= 27
 QUAD_BUMPS := $(QUAD_DIR)/bumps.toml
 quad-bumps: $(QUAD_BUMPS)
 $(QUAD_BUMPS): $(QUAD_FINAL_DIR)/$(QUAD).gds scripts/bump_sources.py FORCE
