@@ -759,11 +759,13 @@ $(QUAD_VIEWS_DIR)/$(QUAD).manifest: $(QUAD_BUILD)/13_droute.odb $(QUAD_BUILD)/15
 	done
 	$(PYTHON) scripts/views_manifest.py $(QUAD_VIEWS_DIR) $(QUAD_VIEW_FILES) --output $@
 
-# Bump grid of the cluster's IR analysis, at a pitch on each rail (QUAD_BUMP_PITCH).
+# Bump grid of the cluster's IR analysis, at a pitch on each rail (QUAD_BUMP_PITCH),
+# written from the final DEF and committed, so that the configuration reads
+# without a layout.
 # 27 um is the largest pitch tried at which the cluster's drop and the block's own
 # stay within 2% together on both rails (runs/17_cluster.rst).
 QUAD_BUMP_PITCH ?= 27
-QUAD_BUMPS := $(QUAD_DIR)/bumps.toml
+QUAD_BUMPS := signoff/$(QUAD).bumps.toml
 quad-bumps: $(QUAD_BUMPS)
 $(QUAD_BUMPS): $(QUAD_FINAL_DIR)/$(QUAD).gds scripts/bump_sources.py FORCE
 	$(PYTHON) scripts/bump_sources.py $(QUAD_FINAL_DIR)/$(QUAD).def --pitch $(QUAD_BUMP_PITCH) --output $@.new

@@ -501,3 +501,84 @@ faults, and the plan was fixed for each. The level's configuration is
        beside the plan's estimate.
      - ``runs/15_memory_gates.rst``: 41.52 mW of Liberty power in 3.0's
        ten SRAMs, 1.29 mW of it leakage, and 13.48 mW in run 31.
+
+Release 4.0: the four-detector cluster
+--------------------------------------
+
+The review of the plan's section on the cluster read it against the
+requirements, the whole plan, the block's limits, integration notes,
+interface, pin table and view scripts, release 3.0's Liberty views, and the
+sign-off command's help on levels, timing, layout and closing. It found five
+faults, and the plan was fixed for each. The level's configuration is
+``signoff/galingale_quad.toml``, and its record is ``runs/17_cluster.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 24 20 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - Q1
+     - With no registers of its own, the cluster's port budgets would count
+       from the ideal clock edge. 3.1's SS view gives about 492 ps from
+       ``clk`` to ``llr_data[5]`` against 489.5 ps at 45%, and the FF view's
+       hold arc of about 106 ps at ``smp_data`` fails every sample input
+       with a minimum delay of 0.
+     - high
+     - A two-entry register slice on every sample and LLR port and the
+       register port registered both ways, so that every stream and register
+       port starts or ends at a cluster register. The tree aims the slices at
+       each block's ``clk`` pin arrival plus the views' insertion delay.
+     - Sign-off's ``sdc``, ``slack`` and ``clocks`` on the cluster, and the
+       project's flat timing by path class and clock report.
+     - Run 38: ``sdc``, ``slack`` and ``clocks`` pass. The slices lie 0.6 ps
+       from their aim at SS and 24.9 ps before it at FF. Slice to block and
+       block to slice read within 6 ps of flat timing at SS and FF.
+       ``scan_in`` goes to detector 0 unregistered and is timed by the
+       views' arcs there.
+   * - Q2
+     - The IR split was checked against a drop of zero by construction,
+       with every block pin a feed point.
+     - high
+     - Sign-off's IR at the cluster runs with ``power.sources`` on a
+       regular bump grid, and the project adds the block's own drop rail by
+       rail. The largest pitch that keeps the sum within 2% goes into the
+       integration notes as a requirement on the SoC.
+     - Sign-off's ``ir`` with the bump sources, and ``make quad-ir-sum``.
+     - Run 37: at 60 um the cluster alone dropped 4.55% on VDD, at 30 um
+       1.39% on VSS (2.35% with the block's). At 27 um it drops 0.87% and
+       0.86%, 1.89% and 1.82% with the block's 1.02% and 0.96%.
+   * - Q3
+     - IR at 65 mW a block and the 240 mW power goal could not both hold.
+     - medium
+     - No ``macro_mw`` for the block, so each copy counts with its own run's
+       58.37 mW in power and in IR.
+     - Sign-off's ``power`` goal and ``ir`` on the cluster.
+     - Run 38: ``power`` counts each copy at 58.37 mW, 234.59 mW in all
+       with the cluster's 1.11 mW, against 240 mW.
+   * - Q4
+     - The throughput figure was taken from a run with mixed iteration
+       counts, which gives about 9,200 cycles.
+     - medium
+     - The workload run sets all four detectors to three iterations. The run
+       with each detector's own targets and iteration count is a separate
+       test (``+test=registers``).
+     - Sign-off's ``bench_segment_cycles`` goal and the cluster's register
+       test.
+     - Run 38: 7,045 cycles for the slowest detector. The register run
+       passes with one, two, four and three iterations on detectors 0 to 3.
+   * - Q5
+     - The example outline left the side strips without legal rows (8.47 um
+       between the core margin and the halo).
+     - medium
+     - Strips of at least 13.2 um, the die at most 101,000 um2.
+     - The floorplan record: rows after the taps stage in every strip and
+       channel.
+     - Run 38: strips of 13.824 um with rows of 9.664 um, channels of
+       5.13 um with rows of 1.13 um (four rows), gaps of 6.48 and 5.67 um,
+       all tapped; die 195.858 x 512.460 um, 100,369 um2, the blocks fill
+       80.5%.

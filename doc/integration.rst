@@ -348,6 +348,93 @@ with the same ports. Each core chain holds 260 or 261 flip-flops, but the
 flip-flops on each chain differ from 3.0's, so regenerate the scan patterns
 for 3.1.
 
+Four-detector cluster
+~~~~~~~~~~~~~~~~~~~~~
+
+The cluster ``galingale_quad`` (``signoff/galingale_quad.toml``) is the
+SoC's four detectors as one hard macro: release 3.1's block four times,
+``u_det[0]`` to ``u_det[3]``, with registered ports. You place it, or copy
+its arrangement, in place of four separate blocks. Its ports and their
+behaviour are in ``doc/interface.rst`` and ``doc/spec.rst``. Figures are
+from run 38 (``runs/17_cluster.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cluster
+   * - Slot
+     - 195.858 x 512.460 um (100,369 um2). The blocks stand unmirrored in
+       one column at x = 13.824 um, detector k at y = 8.64 + 125.28k um
+   * - Pins
+     - Detector k's sample pins on the west edge and LLR pins on the east
+       edge, on M4 at the heights of the block's own pins; the register port
+       on the north edge and ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
+       ``scan_in`` and ``scan_out`` on the south edge, on M5, under and over
+       the blocks' own pins
+   * - Supply pins
+     - M9 straps of 1.6 um, VSS at x = 9.384 + 10.8n um and VDD at
+       x = 12.984 + 10.8n um. The 30 over the blocks run the whole height on
+       the blocks' own M9 straps, and M8 blocks the blocks' outlines in the
+       abstract
+   * - Bump pitch
+     - Feed each rail from bumps of 16 um at a pitch of 27 um or less, the
+       other rail's grid shifted by half a pitch. The cluster's drop is then
+       0.87% on VDD and 0.86% on VSS, and with the block's own 1.02% and
+       0.96% the sums are 1.89% and 1.82% against 2% (run 37)
+   * - Insertion delay, ``clk``
+     - The cluster's registers at 588.4, 415.0 and 317.6 ps at SS, TT and
+       FF; the blocks' ``clk`` pins at 312.0, 229.8 and 183.5 ps, within
+       3.9 ps of each other
+   * - Insertion delay, ``reg_clk``
+     - The cluster's registers at 503.2, 347.7 and 259.9 ps; the blocks'
+       ``reg_clk`` pins at 325.9, 242.4 and 195.2 ps, within 3.7 ps
+   * - Latency
+     - One ``clk`` cycle in each sample and LLR slice, two ``reg_clk``
+       cycles added to a register access (``reg_ack`` falls four edges after
+       ``reg_req`` falls)
+   * - Power on the workload
+     - 234.59 mW: each block at the 58.37 mW of its own run, and 1.11 mW
+       in the cluster's own cells
+
+The port budgets are the block's, counted from the mean arrival at the
+cluster's own registers. ``scan_in[i]`` goes straight to detector 0's chain
+i, and the block's Liberty arcs time it there. The tree aims the cluster's
+registers at each block's pin arrival plus the insertion delay of the views'
+clock-tree-path arcs (mean of the minimum and maximum arc). The aim is met
+within 0.6 ps at SS for ``clk``; at FF the registers come 24.9 ps early, and
+for ``reg_clk`` 26.5 ps late at SS and 14.9 ps early at FF, because the delay
+chain that sets the aim is cells while the blocks' branch is mostly wire.
+
+The block's views were checked against flat timing of the cluster, with each
+block's final netlist and SPEF under its instance (``make
+quad-flat-timing``). Paths through the blocks' pins agree within 6 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Views less flat, setup at SS
+     - Views less flat, hold at FF
+   * - Slice to block
+     - +3.9 ps
+     - -2.7 ps
+   * - Block to slice
+     - -5.7 ps
+     - +2.4 ps
+   * - Register port, at the blocks' pins (``func``)
+     - -2.1 ps
+     - -1.1 ps
+   * - Scan links between detectors (shift)
+     - -1.3 ps
+     - -0.4 ps
+
+The register port's and the scan inputs' port paths read up to 89 ps apart,
+because a flat session picks the port budgets' reference register among
+the blocks' registers as well. That is a property of the flat session, not of
+the views. No fault of the block's views was found, so 3.1's views are used
+as released.
+
 Choosing a release
 ~~~~~~~~~~~~~~~~~~
 
@@ -368,6 +455,8 @@ Choosing a release
      - Release 3.0 (``galingale_det_c65``), with its own slot
    * - The LLR port down to -32
      - Release 1.0 (``galingale_det``)
+   * - Four detectors of release 3.1 as one macro, with registered ports
+     - The cluster (``galingale_quad``)
 
 Outline and placement
 ---------------------

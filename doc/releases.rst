@@ -661,3 +661,56 @@ Open at release 3.1
   which the idle checks catch.
 * The data paths' hold buffers rose from 2,445 to 2,999 for a cause not
   found, and the lanes' nets stay about 11% longer than release 1.0's.
+
+Release 4.0, not yet released
+-----------------------------
+
+Release 4.0 is the four-detector cluster ``galingale_quad``: release 3.1's
+block four times as a hardened macro behind registered ports, signed off at
+two levels (``doc/integration.rst``, ``runs/17_cluster.rst``). Its release
+run, ``make signoff`` of all six configurations from a clean clone with the
+release bars, has not been made, so no commit is release 4.0 yet. The
+cluster's own sign-off (run 38, commit ``b7fe83f``) passed every check up to
+``ir``, and its run with the release bars (run 39) had not ended when this
+was written.
+
+The level
+~~~~~~~~~
+
+* ``rtl/quad/`` holds the cluster's own RTL, and its design description
+  (``make quad-design``) adds it to release 3.1's patched copy.
+* ``flow/grades/quad.tcl`` is the cluster's overlay on the flow's settings,
+  and ``flow/quad/`` holds its floorplan, block placement, pins, grid, scan
+  stitching, clock tree and fill. The other stages are the block's scripts.
+* ``signoff/galingale_quad.toml`` includes the locked limits and the bump
+  grid that ``make quad-bumps`` writes at a pitch of 27 um
+  (``signoff/galingale_quad.bumps.toml``, generated and committed). Its
+  ``galingale_det`` macro takes the LEF, GDS and Liberty of release 3.1's
+  build, whose views equal 3.1's manifest below.
+
+Manifest
+~~~~~~~~
+
+``make quad-views`` builds the hand-off folder ``build/quad/flow/views``.
+The manifest of run 38's build:
+
+.. code-block:: text
+
+   305c6a00d8337c7384d7f61f34c304e719ef525faf2b8812489f36a175577f80     14065404  galingale_quad.FF.spef
+   305c6a00d8337c7384d7f61f34c304e719ef525faf2b8812489f36a175577f80     14065404  galingale_quad.SS.spef
+   305c6a00d8337c7384d7f61f34c304e719ef525faf2b8812489f36a175577f80     14065404  galingale_quad.TT.spef
+   7072d68163b54b5f08648a429c7a69dac39e4f16fa4ad027d8d6bb8ce9d98638       278614  galingale_quad.func.sdc
+   815c0270d33c1b7015036c2082d12780a0174f0725ef9122ebf6bf41044455b9     89556642  galingale_quad.gds
+   6928f7b1ad771096d7bc8657a85da4625d384c1c41dae68c32a1fc1887bb1923       112464  galingale_quad.lef
+   b5826e8db5c9ce24378c5bc638efe9a6ce1afb140aa43aa932c8b346513843b9    116168453  galingale_quad.odb
+   5ef8669c2c9c0297f4fd48de62568f2476856ebb78e91bee771cbb73fd8d00c1     24353774  galingale_quad.physical.v
+   d7783476a923ff78b8c23558c4376dd19657f537aaacb8f8416de712369a0a44       278662  galingale_quad.shift.sdc
+   f6ce6a2db983b89c632d772193eb187868279e584194033ce1db2002fe9b1ce4       837907  galingale_quad.v
+   9bbe9d9a725e1fdc86665d88aff76103a274aa06cea821f32f216deb96fc250c      1653370  galingale_quad_FF.lib
+   aa069254337967701169a63e291e16448afe551b21d71364196c04f9d01fdbe9      1683285  galingale_quad_SS.lib
+   2a67b6cfe6ccb93abca793b3b4b20ee577812c4f91cafa04b720b20a57309346      1668747  galingale_quad_TT.lib
+   e007666546007a6e0c16c89744f053577392f6330ae7b94f970eb10938dc1b22          390  leakage.13_droute.rpt
+   57d4f7a95127d4f3b240740f41576cd83a903879d6ac1cbbdb303fb7bb1d50e2          390  leakage.15_final.rpt
+   d64a0350a84e7442006b5eeddc6f99dacb63835be9a017e8baa530512e6b1a51          415  vt_mix.13_droute.rpt
+   ef9bb4777195f4d61f4e8306b5af03987634bde95c6e935fb255cf04f89ac8bd          417  vt_mix.15_final.rpt
+

@@ -388,6 +388,58 @@ recorded sign-off run.
      - 0
      - 5,803.6 (3.1)
      - ``runs/16_release_3_1.rst``
+   * - 35
+     - ``5d215f5``
+     - cluster: first full layout and sign-off (structure, crossings,
+       electrical, slack and IR failed; each fixed)
+     - -4.2
+     - \-
+     - \-
+     - 0
+     - 0
+     - \-
+     - ``runs/17_cluster.rst``
+   * - 36
+     - ``5d215f5``
+     - cluster: clock and repair trials from one placement
+     - -74.6 to +15.5 (router)
+     - \-
+     - \-
+     - 0
+     - 0
+     - \-
+     - ``runs/17_cluster.rst``
+   * - 37
+     - ``5d215f5``
+     - cluster: sign-off's ``ir`` at bump pitches of 60, 30, 27, 24, 20 um
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``runs/17_cluster.rst``
+   * - 38
+     - ``b7fe83f``
+     - cluster: final layout, sign-off to ``ir`` (stopped in ``drc``) and
+       ``--record``
+     - +11.1
+     - 0
+     - +39.8 / +10.3
+     - 0
+     - 0
+     - 965.1
+     - ``runs/17_cluster.rst``
+   * - 39
+     - ``b7fe83f``
+     - cluster: sign-off with ``--release`` (not ended at this commit)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``runs/17_cluster.rst``
 
 ``runs/04_checks_seen_to_fail.rst`` records how each of the project's own
 checks was seen to fail on a damaged input, and

@@ -76,3 +76,17 @@ galingale_det_g1250,setup_slack_ns,0.024893
 galingale_det_g1250,synth_cells,30580
 galingale_det_g1250,timed_endpoints,35956
 galingale_det_g1250,wire_length_um,218645
+galingale_quad,bench_segment_cycles,7045
+galingale_quad,cell_area_um2,965.065
+galingale_quad,core_area_um2,97328.1
+galingale_quad,die_area_um2,100369
+galingale_quad,excepted_endpoints,489
+galingale_quad,exceptions,14
+galingale_quad,hold_slack_ns,0.010287
+galingale_quad,max_delays_ns,14.941
+galingale_quad,period_ns,0.941
+galingale_quad,power_mw,234.586
+galingale_quad,setup_slack_ns,0.011094
+galingale_quad,synth_cells,3095
+galingale_quad,timed_endpoints,5438
+galingale_quad,wire_length_um,135301

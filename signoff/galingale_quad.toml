@@ -1,4 +1,4 @@
-include = ["signoff/galingale_quad.limits.toml", "build/quad/bumps.toml"]
+include = ["signoff/galingale_quad.limits.toml", "signoff/galingale_quad.bumps.toml"]
 name = "galingale_quad"
 design = "build/quad/design.json"
 patience = 6
