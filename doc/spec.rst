@@ -770,6 +770,13 @@ because each resolves the asynchronous release on its own. No beat is lost
 then, because each side holds its own valid and ready low while it is in
 reset.
 
+With ``test_mode`` at 0 no reset acts before the second edge of its clock
+after its pin falls, in the cluster or in any detector, because every
+synchronizer on the way has two flip-flops. An acknowledge that the cluster
+has raised for a request still held high therefore stays high through the
+first ``reg_clk`` edge after ``reg_rst_n`` falls, and ``reg_ack`` is low from
+the second edge on.
+
 Each slice has three clock gates and the register port three, all
 ``det_clock_gate`` with ``scan_en`` as the test enable. The domain's
 synchronized reset is ORed into every enable.

@@ -6,7 +6,8 @@ import json
 
 CLUSTER_FILES = ["rtl/quad/quad_slice.v", "rtl/quad/quad_reg_port.v", "rtl/quad/galingale_quad.v"]
 BENCH_FILES = ["tb/galingale_quad_tb.sv"]
-BENCH_RUNS = ["+test=workload", "+test=stalls +seed=1", "+test=stalls +seed=2", "+test=registers", "+test=resets"]
+BENCH_RUNS = ["+test=workload", "+test=stalls +seed=1", "+test=stalls +seed=2", "+test=extreme", "+test=staging",
+              "+test=registers", "+test=resets"]
 
 
 def main():

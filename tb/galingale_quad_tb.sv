@@ -9,12 +9,14 @@ module galingale_quad_tb;
   localparam int TRACKS = 8;
   localparam int CASE_SEGMENTS = 4;
   localparam int CASE_WORDS = CASE_SEGMENTS * COLUMNS;
-  localparam int CASE_COUNT = 2;
+  localparam int CASE_COUNT = 4;
   localparam int QUEUE_DEPTH = 8;
   localparam int FRAMES = 8;
 
   localparam int BASE = 0;
   localparam int ITERS = 1;
+  localparam int EXTREME = 2;
+  localparam int STAGING = 3;
 
   localparam int CTRL = 0;
   localparam int ITER = 1;
@@ -130,7 +132,8 @@ module galingale_quad_tb;
   logic [71:0] sample_memory [0:CASE_COUNT*CASE_WORDS-1];
   logic [71:0] llr_memory [0:CASE_COUNT*CASE_WORDS-1];
   logic [71:0] setting_memory [0:CASE_COUNT*CASE_SEGMENTS-1];
-  string case_names [0:CASE_COUNT-1] = '{"base", "iters"};
+  string case_names [0:CASE_COUNT-1] = '{"base", "iters", "extreme", "staging"};
+  int case_segments [0:CASE_COUNT-1] = '{4, 4, 4, 3};
 
   // Bookkeeping
   int errors = 0;
@@ -197,6 +200,8 @@ module galingale_quad_tb;
   bit ack_for_read = 1'b0;
   logic [15:0] held_rdata = '0;
   int acks_seen = 0;
+  int ack_rise_cycle = 0;
+  bit ack_rose_in_core_reset = 1'b0;
   int register_requests = 0;
   bit register_port_busy = 1'b0;
   int rise_shortest = 1000000;
@@ -296,6 +301,7 @@ module galingale_quad_tb;
   // Case loading
   task automatic load_case(input int case_id);
     int first_word = case_id * CASE_WORDS;
+    int words = case_segments[case_id] * COLUMNS;
     int short_words = 0;
     string stem = {case_dir, "/", case_names[case_id]};
 
@@ -307,23 +313,24 @@ module galingale_quad_tb;
     for (int segment = 0; segment < CASE_SEGMENTS; segment++)
       setting_memory[case_id * CASE_SEGMENTS + segment] = {UNLOADED, 64'h0};
 
-    $readmemh({stem, ".smp.hex"}, sample_memory, first_word, first_word + CASE_WORDS - 1);
-    $readmemh({stem, ".llr.hex"}, llr_memory, first_word, first_word + CASE_WORDS - 1);
-    $readmemh({stem, ".cfg.hex"}, setting_memory, case_id * CASE_SEGMENTS, (case_id + 1) * CASE_SEGMENTS - 1);
+    $readmemh({stem, ".smp.hex"}, sample_memory, first_word, first_word + words - 1);
+    $readmemh({stem, ".llr.hex"}, llr_memory, first_word, first_word + words - 1);
+    $readmemh({stem, ".cfg.hex"}, setting_memory, case_id * CASE_SEGMENTS,
+              case_id * CASE_SEGMENTS + case_segments[case_id] - 1);
 
     // Check that every expected line arrived
-    for (int index = 0; index < CASE_WORDS; index++)
+    for (int index = 0; index < words; index++)
       if (sample_memory[first_word + index][71:64] !== 8'h00 || llr_memory[first_word + index][71:48] !== 24'h0)
         short_words++;
     if (short_words != 0)
       abort($sformatf("case %s: %0d of %0d sample or LLR lines missing or malformed", case_names[case_id],
-                      short_words, CASE_WORDS));
-    for (int segment = 0; segment < CASE_SEGMENTS; segment++) begin
+                      short_words, words));
+    for (int segment = 0; segment < case_segments[case_id]; segment++) begin
       logic [71:0] word = setting_memory[case_id * CASE_SEGMENTS + segment];
       if (word[71:56] !== 16'h0 || word[55:48] < 1 || word[55:48] > 4)
         abort($sformatf("case %s: settings line %0d is %h", case_names[case_id], segment, word));
     end
-    note($sformatf("case %s loaded: %0d segments", case_names[case_id], CASE_SEGMENTS));
+    note($sformatf("case %s loaded: %0d segments", case_names[case_id], case_segments[case_id]));
   endtask
 
   // Clocks
@@ -646,6 +653,8 @@ module galingale_quad_tb;
       if (reg_ack === 1'b1 && ack_before !== 1'b1) begin
         acks_seen++;
         last_progress = cycle;
+        ack_rise_cycle = cycle;
+        ack_rose_in_core_reset = (rst_n !== 1'b1);
         ack_for_read = !request_write;
         held_rdata = reg_rdata;
         if (!request_before) begin
@@ -848,9 +857,19 @@ module galingale_quad_tb;
     drive_idle(detector);
   endtask
 
-  task automatic send_segment(input int detector, input int case_id, input int segment);
-    for (int column = 0; column < COLUMNS; column++)
+  task automatic send_columns(input int detector, input int case_id, input int segment, input int first_column,
+                              input int last_column);
+    for (int column = first_column; column <= last_column; column++)
       send_beat(detector, case_id, segment, column, column == 0);
+  endtask
+
+  task automatic send_segment(input int detector, input int case_id, input int segment);
+    send_columns(detector, case_id, segment, 0, COLUMNS - 1);
+  endtask
+
+  task automatic send_filler(input int detector, input int count);
+    repeat (count)
+      send_beat(detector, -1, -1, -1, 1'b0);
   endtask
 
   task automatic wait_drained(input int detector);
@@ -916,6 +935,22 @@ module galingale_quad_tb;
     for (int detector = 0; detector < DETECTORS; detector++)
       waiting_for_ready[detector] = 1'b1;
     note($sformatf("rst_n high, smp_valid %b smp_first %b", smp_valid, smp_first));
+  endtask
+
+  // Apply to one detector while the cores are held in reset
+  task automatic apply_in_core_reset(input int detector, input int cycles);
+    fork
+      pulse_core_reset(0.3, cycles);
+      begin
+        wait (rst_n === 1'b0 && core_reset_edges >= RESET_EDGES);
+        reg_write(detector, CTRL, 16'h0001);
+        if (ack_rose_in_core_reset || ack_rise_cycle < core_release_cycle + RESET_EDGES)
+          fail($sformatf("det%0d apply acknowledged before the core left reset", detector));
+        else
+          note($sformatf("det%0d apply acknowledged %0d cycles after rst_n rose", detector,
+                         ack_rise_cycle - core_release_cycle));
+      end
+    join
   endtask
 
   // Runs
@@ -988,6 +1023,86 @@ module galingale_quad_tb;
     for (int detector = 0; detector < DETECTORS; detector++) begin
       expect_checked(detector, 3);
       expect_counts(detector, 3 * COLUMNS, 3 * COLUMNS);
+    end
+  endtask
+
+  // Apply each segment's own settings ahead of its first beat
+  task automatic stream_with_settings(input int detector, input int case_id, input int count);
+    int segment;
+    for (int index = 0; index < count; index++) begin
+      segment = (detector + index) % case_segments[case_id];
+      program_settings(detector, settings_of(case_id, segment), segment_name(case_id, segment));
+      send_segment(detector, case_id, segment);
+    end
+  endtask
+
+  task automatic run_extreme();
+    load_case(EXTREME);
+    start_up();
+    fork
+      stream_with_settings(0, EXTREME, 4);
+      stream_with_settings(1, EXTREME, 4);
+      stream_with_settings(2, EXTREME, 4);
+      stream_with_settings(3, EXTREME, 4);
+    join
+    wait_all_drained();
+    for (int detector = 0; detector < DETECTORS; detector++) begin
+      expect_checked(detector, 4);
+      expect_counts(detector, 4 * COLUMNS, 4 * COLUMNS);
+    end
+  endtask
+
+  // Stage the target of segment 2 one register at a time while segments 0 and 1 stream, without apply
+  task automatic stage_while_streaming(input int detector);
+    logic [55:0] third = settings_of(STAGING, 2);
+    bit first_writes_done = 1'b0;
+    program_settings(detector, settings_of(STAGING, 0), segment_name(STAGING, 0));
+
+    // Restart with smp_first on the beat where column 511 was due
+    send_columns(detector, STAGING, 1, 0, COLUMNS - 2);
+
+    fork
+      begin
+        send_segment(detector, STAGING, 0);
+        wait (first_writes_done);
+        send_segment(detector, STAGING, 1);
+      end
+      begin
+        wait (rx_active[detector] && rx_segment[detector] == 0);
+        for (int address = ITER; address <= DT_TAP0; address++) begin
+          reg_write(detector, address, setting_field(third, address));
+          reg_expect(detector, address, setting_field(third, address));
+          wait_cycles(50);
+        end
+        first_writes_done = 1'b1;
+        wait (rx_active[detector] && rx_segment[detector] == 1);
+        for (int address = DT_TAP0 + 1; address <= CT_TAP2; address++) begin
+          reg_write(detector, address, setting_field(third, address));
+          reg_expect(detector, address, setting_field(third, address));
+          wait_cycles(50);
+        end
+      end
+    join
+    note($sformatf("det%0d target staged without apply during segments 0 and 1", detector));
+
+    reg_write(detector, CTRL, 16'h0001);
+    note($sformatf("det%0d settings of %s applied: %s", detector, segment_name(STAGING, 2), settings_text(third)));
+    send_segment(detector, STAGING, 2);
+  endtask
+
+  task automatic run_staging();
+    load_case(STAGING);
+    start_up();
+    fork
+      stage_while_streaming(0);
+      stage_while_streaming(1);
+      stage_while_streaming(2);
+      stage_while_streaming(3);
+    join
+    wait_all_drained();
+    for (int detector = 0; detector < DETECTORS; detector++) begin
+      expect_checked(detector, 3);
+      expect_counts(detector, 4 * COLUMNS - 1, 3 * COLUMNS);
     end
   endtask
 
@@ -1073,8 +1188,15 @@ module galingale_quad_tb;
     @(negedge reg_clk);
     #(0.6);
     reg_rst_n = 1'b0;
-    note($sformatf("reg_rst_n low for %0d cycles, reg_req %b reg_ack %b", cycles, reg_req, reg_ack));
-    repeat (cycles) @(posedge reg_clk);
+    note($sformatf("reg_rst_n low for %0d cycles, reg_req %b reg_ack %b on a read of det%0d", cycles, reg_req, reg_ack,
+                   detector));
+
+    // Check that reg_ack holds through the first edge, since no synchronizer on the way acts before the second
+    @(posedge reg_tick);
+    if (test_mode === 1'b0 && reg_ack !== 1'b1)
+      fail($sformatf("det%0d reg_ack is %b 1 edge after reg_rst_n fell, high until edge %0d expected", detector,
+                     reg_ack, RESET_EDGES));
+    repeat (cycles - 1) @(posedge reg_clk);
     #(2.6);
     reg_rst_n = 1'b1;
     for (int other = 0; other < DETECTORS; other++)
@@ -1196,6 +1318,7 @@ module galingale_quad_tb;
 
   task automatic run_resets();
     int checked [DETECTORS];
+    int dropped [DETECTORS];
     load_case(BASE);
     load_case(ITERS);
     start_up();
@@ -1237,6 +1360,11 @@ module galingale_quad_tb;
 
     note("every register back at its reset value");
 
+    // Hold an acknowledged read of each other detector through a register reset
+    for (int detector = 0; detector < DETECTORS; detector++)
+      if (detector != 2)
+        held_register_reset(detector, 4);
+
     // The reset values reach every core without an apply
     stream_all(BASE, 0, 1, 0);
     wait_all_drained();
@@ -1255,8 +1383,27 @@ module galingale_quad_tb;
     for (int detector = 0; detector < DETECTORS; detector++)
       expect_registers(detector);
 
-    // Finish with a clean segment on every detector
+    // Apply to each detector in its own core reset, with smp_first left high on
+    // the idle ports. The slices load it while they reset, so each detector
+    // sees it on no beat as it leaves reset.
     wait_all_drained();
+    smp_first = 4'b1111;
+    for (int detector = 0; detector < DETECTORS; detector++)
+      apply_in_core_reset(detector, 100);
+
+    // Send more than a segment of beats without smp_first, which must all be dropped
+    dropped = dropped_beats;
+    fork
+      send_filler(0, COLUMNS + 8);
+      send_filler(1, COLUMNS + 8);
+      send_filler(2, COLUMNS + 8);
+      send_filler(3, COLUMNS + 8);
+    join
+    for (int detector = 0; detector < DETECTORS; detector++)
+      note($sformatf("det%0d: %0d beats without smp_first sent after the core resets", detector,
+                     dropped_beats[detector] - dropped[detector]));
+
+    // Finish with a clean segment on every detector
     checked = segments_checked;
     stream_all(BASE, 3, 1, 0);
     wait_all_drained();
@@ -1303,6 +1450,8 @@ module galingale_quad_tb;
     case (test_name)
       "workload": run_workload();
       "stalls": run_stalls();
+      "extreme": run_extreme();
+      "staging": run_staging();
       "registers": run_registers();
       "resets": run_resets();
       default: fail($sformatf("unknown run '%s'", test_name));
