@@ -164,7 +164,12 @@ def infer_grid(windows):
     margin = ((span[0] - pitch[0]) / 2, (span[1] - pitch[1]) / 2)
     if min(margin) < -CENTRE_UM:
         raise Failure(f"the clips ({span[0]:.3f} x {span[1]:.3f} um) are smaller than the pitch, so the windows do not tile the die")
-    margin = round(max(0.0, *margin), 2)
+
+    # Grow the zone to the widest filled clip, since shapes that end inside a
+    # clip's edge make the median span a few nm short of the clip
+    widest = (spans[full[:, 0], 0].max(), spans[full[:, 1], 1].max())
+    margin = max(0.0, *margin, (widest[0] - pitch[0]) / 2, (widest[1] - pitch[1]) / 2)
+    margin = math.ceil(margin * 100 - 1e-6) / 100
 
     return {"origin": (left, bottom), "die": (width, height), "columns": columns, "rows": rows,
             "pitch": pitch, "margin": margin, "span": tuple(span)}
