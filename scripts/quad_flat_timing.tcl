@@ -99,11 +99,58 @@ if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]
     error "nets partly without parasitics"
 }
 
+# Pick the port budgets' reference among the cluster's own registers
+# Flat, the constraints' mean arrival would take in the blocks' registers too (clk
+# 623 ps against 588 ps at SS), so the port paths would count from another time than
+# in sign-off. A copy of the constraints names this reference instead.
+proc rising_arrival {pin} {
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2.0}
+}
+proc own_register_arrivals {clock} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        if {[regexp {^[^/]+/CLK$} [get_full_name $pin]]} {
+            lappend arrivals [get_full_name $pin] [rising_arrival $pin]
+        }
+    }
+    if {$arrivals eq {}} {
+        error "no register of the cluster on $clock"
+    }
+    return $arrivals
+}
+proc own_mean_arrival {clock} {
+    set arrivals [own_register_arrivals $clock]
+    set times [dict values $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set reference {}
+    foreach {pin time} [lsort -stride 2 -index 0 $arrivals] {
+        if {$reference eq {} || abs($time - $mean) < $distance} {
+            set reference $pin
+            set distance [expr {abs($time - $mean)}]
+        }
+    }
+    return [list -clock $clock -reference_pin [get_pins $reference]]
+}
+set source [open $sdc]
+set text [read $source]
+close $source
+if {[string first {[at_mean_arrival } $text] < 0} {
+    error "$sdc sets no port budget by the mean arrival"
+}
+set own_sdc [file tempfile own_sdc_path .sdc]
+puts -nonewline $own_sdc [string map {{[at_mean_arrival } {[own_mean_arrival }} $text]
+close $own_sdc
+
 # Read the constraints with the tree built
 # The SPEF is read again afterwards, because the loads that the constraints set are
 # timed wrongly until then.
 set ::clock_tree_built 1
-read_sdc $sdc
+read_sdc $own_sdc_path
+file delete $own_sdc_path
 foreach budget [list $core_outside $reg_outside] {
     puts "port budgets of [lindex $budget 1] against [get_full_name [lindex $budget end]]"
 }
@@ -124,23 +171,9 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_propagated_clock [all_clocks]
 read_parasitics
 
-# Compare the mean clock arrival that sets the port budgets with the cluster's own
-# The budgets count from the mean of every register that the clock reaches, flat
-# the blocks' registers too, where sign-off sees the cluster's registers alone.
-proc rising_arrival {pin} {
-    with_output_to_variable text [list report_arrival -digits 3 $pin]
-    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "no rising arrival at [get_full_name $pin]"
-    }
-    expr {($early + $late) / 2.0}
-}
+# Report the mean clock arrival at every register and at the cluster's own
 foreach clock {clk reg_clk} {
-    set times {}
-    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-        if {[regexp {^[^/]+/CLK$} [get_full_name $pin]]} {
-            lappend times [rising_arrival $pin]
-        }
-    }
+    set times [dict values [own_register_arrivals $clock]]
     puts [format "mean arrival %s: %.1f ps at every register, %.1f ps at the cluster's own %d registers" $clock \
         [mean_clock_arrival $clock] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times]]
 }
