@@ -535,11 +535,12 @@ faults, and the plan was fixed for each. The level's configuration is
        each block's ``clk`` pin arrival plus the views' insertion delay.
      - Sign-off's ``sdc``, ``slack`` and ``clocks`` on the cluster, and the
        project's flat timing by path class and clock report.
-     - Run 38: ``sdc``, ``slack`` and ``clocks`` pass. The slices lie 0.6 ps
-       from their aim at SS and 24.9 ps before it at FF. Slice to block and
-       block to slice read within 6 ps of flat timing at SS and FF.
-       ``scan_in`` goes to detector 0 unregistered and is timed by the
-       views' arcs there.
+     - Runs 38 and 44: ``sdc``, ``slack`` and ``clocks`` pass. The slices
+       lie 0.6 ps from their aim at SS and 24.9 ps before it at FF. In run
+       45 every ``func`` class reads within 5.7 ps of flat timing at SS and
+       FF. ``scan_in`` goes to detector 0 unregistered and is timed by the
+       views' arcs there, which read it 12 ps better than flat at SS, so
+       flat it misses its budget by 1.4 ps (cause not found).
    * - Q2
      - The IR split was checked against a drop of zero by construction,
        with every block pin a feed point.
@@ -551,15 +552,16 @@ faults, and the plan was fixed for each. The level's configuration is
      - Sign-off's ``ir`` with the bump sources, and ``make quad-ir-sum``.
      - Run 37: at 60 um the cluster alone dropped 4.55% on VDD, at 30 um
        1.39% on VSS (2.35% with the block's). At 27 um it drops 0.87% and
-       0.86%, 1.89% and 1.82% with the block's 1.02% and 0.96%.
+       0.86%, 1.89% and 1.82% with the block's 1.02% and 0.96%, again in
+       the release run (run 44).
    * - Q3
      - IR at 65 mW a block and the 240 mW power goal could not both hold.
      - medium
      - No ``macro_mw`` for the block, so each copy counts with its own run's
        58.37 mW in power and in IR.
      - Sign-off's ``power`` goal and ``ir`` on the cluster.
-     - Run 38: ``power`` counts each copy at 58.37 mW, 234.59 mW in all
-       with the cluster's 1.11 mW, against 240 mW.
+     - Runs 38 and 44: ``power`` counts each copy at 58.37 mW, 234.59 mW
+       in all with the cluster's 1.11 mW, against 240 mW.
    * - Q4
      - The throughput figure was taken from a run with mixed iteration
        counts, which gives about 9,200 cycles.
@@ -569,8 +571,9 @@ faults, and the plan was fixed for each. The level's configuration is
        test (``+test=registers``).
      - Sign-off's ``bench_segment_cycles`` goal and the cluster's register
        test.
-     - Run 38: 7,045 cycles for the slowest detector. The register run
-       passes with one, two, four and three iterations on detectors 0 to 3.
+     - Runs 38 and 44: 7,045 cycles for the slowest detector. The register
+       run passes with one, two, four and three iterations on detectors 0
+       to 3.
    * - Q5
      - The example outline left the side strips without legal rows (8.47 um
        between the core margin and the halo).
@@ -578,7 +581,7 @@ faults, and the plan was fixed for each. The level's configuration is
      - Strips of at least 13.2 um, the die at most 101,000 um2.
      - The floorplan record: rows after the taps stage in every strip and
        channel.
-     - Run 38: strips of 13.824 um with rows of 9.664 um, channels of
+     - Runs 38 and 44: strips of 13.824 um with rows of 9.664 um, channels of
        5.13 um with rows of 1.13 um (four rows), gaps of 6.48 and 5.67 um,
        all tapped; die 195.858 x 512.460 um, 100,369 um2, the blocks fill
        80.5%.

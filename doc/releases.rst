@@ -662,17 +662,17 @@ Open at release 3.1
 * The data paths' hold buffers rose from 2,445 to 2,999 for a cause not
   found, and the lanes' nets stay about 11% longer than release 1.0's.
 
-Release 4.0, not yet released
------------------------------
+Release 4.0
+-----------
 
-Release 4.0 is the four-detector cluster ``galingale_quad``: release 3.1's
-block four times as a hardened macro behind registered ports, signed off at
-two levels (``doc/integration.rst``, ``runs/17_cluster.rst``). Its release
-run, ``make signoff`` of all six configurations from a clean clone with the
-release bars, has not been made, so no commit is release 4.0 yet. The
-cluster's own sign-off (run 38, commit ``b7fe83f``) passed every check up to
-``ir``, and its run with the release bars (run 39) had not ended when this
-was written.
+Release 4.0 is commit ``a1ac8de``, the four-detector cluster
+``galingale_quad``: release 3.1's block four times as a hardened macro behind
+registered ports, signed off at two levels (``doc/integration.rst``,
+``runs/17_cluster.rst``). The release run (run 44 in ``runs/index.rst``) is
+``make signoff`` from a clean clone of that commit with the release bars. All
+six configurations ended in SIGNOFF PASS, with nothing on a pending list, and
+the views of releases 1.0 to 3.1 equal their manifests. Its excerpt is
+``runs/18_release_4_0.rst``.
 
 The level
 ~~~~~~~~~
@@ -692,7 +692,7 @@ Manifest
 ~~~~~~~~
 
 ``make quad-views`` builds the hand-off folder ``build/quad/flow/views``.
-The manifest of run 38's build:
+The manifest of the release build, which equals run 38's:
 
 .. code-block:: text
 
@@ -714,3 +714,14 @@ The manifest of run 38's build:
    d64a0350a84e7442006b5eeddc6f99dacb63835be9a017e8baa530512e6b1a51          415  vt_mix.13_droute.rpt
    ef9bb4777195f4d61f4e8306b5af03987634bde95c6e935fb255cf04f89ac8bd          417  vt_mix.15_final.rpt
 
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* Two mutants of sign-off's draw survive the cluster's bench (21 and 97).
+  Read from the RTL, neither can change a port.
+* The views model ``func`` alone, and flat timing misses the ``func`` budget
+  of ``scan_in[31]`` into detector 0 by 1.4 ps, where the views read
+  +10.6 ps (``doc/integration.rst``).
+* The bump pitch of 27 um is finer than an SoC usually offers.
+* DRC was run on 10 draws, which checked 836 of the cluster's 1040
+  windows, not on every window.

@@ -4,7 +4,7 @@ Four-detector cluster
 The cluster ``galingale_quad`` holds four copies of release 3.1's block as a
 hardened macro, in one column, with a register slice on every sample and LLR
 port and a registered register port (``doc/spec.rst``). This record covers
-runs 35 to 39 (``runs/index.rst``). Every run read the block's views from
+runs 35 to 41, 43 and 45 (``runs/index.rst``). Every run read the block's views from
 release 3.1's build, whose 17 sums equal 3.1's manifest in
 ``doc/releases.rst``.
 
@@ -82,7 +82,7 @@ and four checks failed:
 * The ``reg_clk`` branch of the blocks' clock pins ran 100 um of wire from the
   side strip to the outer leaves. A buffer now stands where each branch turns
   into its channel.
-* The IR drop at a 60 um bump pitch is in `Bump pitch`_.
+* The IR drop at a 60 um bump pitch is in `Bump pitch (run 37)`_.
 
 The run also showed a fault in the flow's make rule for the cluster's stages:
 a failing stage script was reported but did not stop make, so a stale
@@ -244,20 +244,200 @@ Flat timing against the views, slack in ps (views less flat):
 The register port's port paths and the scan inputs read up to 88.5 ps apart.
 A flat session's ``at_mean_arrival`` picks its reference register among the
 blocks' registers too (``clk`` 612.5 ps against the cluster's 579.0 ps at SS
-in the first layout), so those port budgets count from another time. The
-idle checks were seen to fail with ``u_spare_gate`` held open in a damaged
+in the first layout), so those port budgets count from another time. Run 45
+below removes that difference. The idle checks were seen to fail with ``u_spare_gate`` held open in a damaged
 copy (0 passed, 5 failed), and the scan shift with a cut link and two
 swapped chains.
 
-Run 39 is the configuration's run with the release bars on the same layout,
-with the bump grid at 27 um. It had not ended when this record was
-committed.
+Run 39 was the configuration's run with the release bars on the same layout.
+The machine was replaced while it ran, so it gave no result. Run 42, the
+rehearsal of the release run from a clean clone of commit ``84eda37``, then
+made the same layout and passed every check of the configuration
+(``runs/18_release_4_0.rst``).
+
+Surviving mutants (runs 40 and 41)
+----------------------------------
+
+Sign-off's mutant check at the cluster draws its mutants over all four
+copies of the block and the cluster's own RTL, and runs the cluster's bench
+on each. Run 40 (commit ``84eda37``, ``--only coverage,mutants``) passed the
+bars but left seven survivors, all in the block's RTL:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 747 s
+     survivor 10 (all): det_lane.v:232: u_det[2].g_lane[0].u_lane.acquisition_first_1 stuck at 0
+     survivor 17 (all): det_reset_sync.v:20: u_det[0].u_core_reset.test_mode stuck at 1 ... in the logic of u_det[3].u_reg_reset.rst
+     survivor 21 (all): det_bmu.v:101: u_det[1].g_lane[2].u_lane.u_acquisition_bmu.difference_next[8] stuck at 0
+     survivor 23 (all): det_packer.v:70: u_det[3].u_packer.head_first stuck at 0 in '~head_first'
+     survivor 96 (control): det_regs.v:62: u_det[1].u_regs.taken inverted
+     survivor 97 (control): det_drain.v:45: 'reserved == DEPTH' stuck at 1 in 'popped & reserved == DEPTH'
+     survivor 104 (control): det_packer.v:110: u_det[0].u_packer.take stuck at 1 in 'take & head_first'
+
+The cluster's bench drove only the ``base`` and ``iters`` cases, and its
+resets run did not cover an apply or a held ``smp_first`` during a reset.
+Commit ``a1ac8de`` adds two runs and three checks, all at the ports:
+
+* ``extreme``: every detector streams all four ``extreme`` segments, each
+  with its own settings applied before its first beat.
+* ``staging``: every detector is restarted by ``smp_first`` on the beat where
+  column 511 was due, has the next target staged one register at a time
+  during two segments without apply, and then applies it.
+* ``resets``: an apply written to each detector during a core reset must
+  not be acknowledged before the core leaves reset (``doc/interface.rst``,
+  section "Resets"). ``smp_first`` stays high on idle ports through a core
+  reset, and the 520 beats without ``smp_first`` that follow must all be
+  dropped. ``reg_ack`` for a held request stays high through the first
+  ``reg_clk`` edge after ``reg_rst_n`` falls, which the specification now
+  states, since every synchronizer on the way has two flip-flops.
+
+Run 41 is the same check, with the same draw, on the new bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Run 40
+     - Run 41, first message
+   * - 10
+     - survived
+     - ``extreme``: ``det2 mismatch extreme 3 column 32 track 2: got -19 expected -31``
+   * - 17
+     - survived
+     - ``resets``: ``det3 reg_ack is 0 1 edge after reg_rst_n fell, high until edge 2 expected``
+   * - 21
+     - survived
+     - survived
+   * - 23
+     - survived
+     - ``staging``: ``det3 mismatch staging 0 column 0 track 2: got -28 expected -7``
+   * - 96
+     - survived
+     - ``resets``: ``det1 apply acknowledged before the core left reset``
+   * - 97
+     - survived
+     - survived
+   * - 104
+     - survived
+     - ``resets``: ``det0 mismatch base 3 column 0 track 0: got 31 expected -19``
+
+The ``all`` draw rose from 26 to 29 of 30 caught and the ``control`` draw
+from 17 to 19 of 20. The seven runs take 8 s of wall time together, the
+slowest 1.7 s, and the mutant step took 645 s at four threads.
+
+The two survivors change no port, as read from the RTL. Mutant 21 clears the
+low bit of an acquisition difference, which lowers the compare offset by one.
+That can change a decision only where the two candidate metrics are equal,
+and then both choices give the same metric. The other case, a difference of
+256, cannot occur, because the candidates differ by at most 221. Mutant 97
+drops ``reserved == DEPTH`` from the drain's read enable. ``reserved`` grows
+by at most one a cycle below ``DEPTH`` (5) and, at ``DEPTH``, a read is
+issued only together with a pop, so it never exceeds 5, in the original or
+in the mutant. No stimulus can reach the states where the term matters.
+
+Flat timing with the cluster's own reference (run 45)
+-----------------------------------------------------
+
+From commit ``6443b19`` the flat session reads a run-time copy of the
+constraints in which the port budgets' reference is the cluster register
+nearest the mean clock arrival at the cluster's own registers, as in
+sign-off's session with the views. Run 45 is ``make quad-flat-timing`` on the
+release run's layout (the same GDS sum as run 44's). The worst flat path of
+each class:
+
+.. code-block:: text
+
+   mode  corner side  class              flat ps  path
+   func  SS     setup slice_to_block       133.9  u_core_reset.stage_2 -> u_det[3]/u_drain.u_output_gate.u_icg/ENA
+   func  SS     setup block_to_slice        21.2  u_det[2]/u_packer.ready -> u_smp_slice_2.output_data[16]/D
+   func  SS     setup register_port       1240.0  u_reg_port.reg_rdata[13] -> reg_rdata[13]
+   func  SS     setup inside_blocks         35.2  u_det[2]/g_lane[1].u_lane.ideal[13] -> u_det[2]/...u_backward_bmu.branch_metric[15]/D
+   func  FF     hold  slice_to_block        32.1  u_smp_slice_2.output_data[29] -> u_det[2]/u_packer.in_data[29]/D
+   func  FF     hold  block_to_slice        62.6  u_det[2]/u_drain.llr_data[46] -> u_llr_slice_2.output_data[46]/D
+   func  FF     hold  register_port         21.6  reg_wdata[13] -> u_reg_port.det_wdata[13]/D
+   func  FF     hold  inside_blocks         16.6  u_det[3]/g_lane[0].u_lane.backward_tag_line[8] -> ...backward_tag_line[6]/SI
+   shift SS     setup scan_links          4528.1  scan_in[31] -> u_det[0]/u_transpose...history[22]/SI
+   shift FF     hold  scan_links            26.0  scan_in[9] -> u_det[0]/g_lane[1].u_lane.u_llr.llr[10]/SI
+
+Every class of ``func`` now agrees within 5.7 ps at SS and FF, the register
+port's port paths included (0.0 to 1.5 ps). Over all paths, flat timing
+reads +11.6 ps of hold at FF, and misses setup at SS by 1.4 ps on a path
+that no class holds in ``func``:
+
+.. code-block:: text
+
+   view func SS all setup 10.6   scan_in[31] -> u_det[0]/scan_in[31]
+   flat func SS all setup -1.4   scan_in[31] -> u_det[0]/u_transpose.g_history[1].g_later.history[22]/SI
+
+The path starts at the port with its 50% budget and ends on a scan input
+of detector 0, which carries no data in ``func``, where ``scan_en`` is 0. In
+``shift`` the same path reads 12.0 ps apart at SS and 1.8 ps at FF. Flat,
+it runs through two delay cells inside the block (an ``HB1xp67`` with 265 ps
+of slew, then an ``HB3xp67``, 291 ps together). The cause of the 12 ps was
+not found: derates on those cells would explain the setup side, but the
+hold side reads 21.8 ps better flat, not worse.
+
+Three parts of ``shift`` still differ by more than 10 ps:
+
+.. code-block:: text
+
+   mode   corner part                       side    view ps   flat ps  view-flat
+   shift  SS     block_to_slice.smp_ready   hold      302.9     378.2      -75.3
+   shift  SS     register_port.block_pins   setup    8605.6    7506.1     1099.5
+   shift  SS     scan_links.input_ports     hold      126.1     147.9      -21.8
+   shift  SS     scan_links.input_ports     setup    4540.1    4528.1       12.0
+   shift  FF     block_to_slice.smp_ready   hold      180.0     215.3      -35.3
+   shift  FF     register_port.block_pins   setup    9291.5    8813.9      477.6
+
+The cause is the block's views, which model ``func`` alone. The block writes
+its Liberty from its ``func`` constraints, with ``scan_en`` and ``test_mode``
+at 0, and sign-off reads one Liberty a corner for both modes. In ``shift``
+the flat session holds ``test_mode`` at 1, so the reset bypass joins
+``reg_rst_n`` to ``reg_ack`` through each block. The worst flat
+``register_port.block_pins`` path runs that way, from ``reg_rst_n`` through
+``u_det[0]`` to ``u_reg_port.reg_rdata[0]``, and the view has no such arc.
+The ``smp_ready`` and scan-input parts differ in the blocks' clock paths,
+whose gates have their test enable held at 1 in ``shift``. Each difference
+lies on the safe side for hold, and the one setup part that the views read
+better has 7.5 ns of slack flat, so no view was changed. A ``shift`` view of
+the block would need a second Liberty per corner, which the sign-off
+configuration cannot take.
+
+DRC draws (run 43)
+------------------
+
+Run 43 holds the DRC draws on the cluster's GDS of commit ``84eda37``, whose
+sum equals the release run's. Seeds 1 to 9 (``signoff run ... --only drc
+--seed N``) and run 44's default draw all passed, with no violation, and
+``scripts/drc_windows.py`` unites them:
+
+.. code-block:: text
+
+   die 195.858 x 512.460 um: 20 columns of 9.7929 um x 52 rows of 9.8550 um = 1040 windows
+   union of 10 runs: 836 of 1040 windows checked, 204 unchecked
+
+The union script first failed to map the cluster's clips (``window0.gds:
+maps to no grid cell``): it took the clip margin from the median span,
+0.589 um, while shapes reach 0.60 um. It now takes the widest filled clip
+(commit ``6e459af``), and the block's runs still read 0.60 um. Of the 320
+windows that reach the strips, channels or the die's edges, where the
+cluster's own cells and wires lie, 299 were checked. Of the 720 windows
+wholly over a block, 537 were checked. Each draw took 19 to 28 minutes at
+three or four threads.
 
 Not checked
 -----------
 
-* DRC: no draw on the cluster's GDS has ended yet. Run 38 was stopped in
-  ``drc``, and run 39 draws one.
-* The flat timing's port classes differ from the views' by more than 10 ps,
-  because the port budgets' reference register in a flat session is picked
-  among the blocks' registers too. Their block-pin parts agree within 6 ps.
+* DRC has not been run on every window of the cluster's GDS: 204 of the
+  1040 windows were never drawn, 21 of them at the cluster's own area
+  (run 43).
+* Flat timing misses setup at SS in ``func`` by 1.4 ps on ``scan_in[31]``
+  into detector 0, where the views read +10.6 ps. The cause of the 12 ps
+  between them was not found (run 45).
+* Three parts of ``shift`` differ from flat timing by more than 10 ps,
+  because the block's views model ``func`` alone (run 45). The causes of the
+  ``smp_ready`` and scan-input parts were read from the clock paths and not
+  traced path by path.
+* Mutants 21 and 97 survive the cluster's bench. The reasons above are read
+  from the RTL. Sign-off's proof of each (``mutants/proofs/proof21.log`` and
+  ``proof97.log`` of run 41) ended with an empty log, so neither is proved.

@@ -432,10 +432,75 @@ recorded sign-off run.
      - ``runs/17_cluster.rst``
    * - 39
      - ``b7fe83f``
-     - cluster: sign-off with ``--release`` (not ended at this commit)
+     - cluster: sign-off with ``--release``, ended without a result when the
+       machine was replaced
      - \-
      - \-
      - \-
+     - \-
+     - \-
+     - \-
+     - ``runs/17_cluster.rst``
+   * - 40
+     - ``84eda37``
+     - cluster: sign-off's ``coverage`` and ``mutants`` (seven survivors)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``runs/17_cluster.rst``
+   * - 41
+     - ``a1ac8de``
+     - cluster: the same mutant draw on the new bench (two survivors)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``runs/17_cluster.rst``
+   * - 42
+     - ``84eda37``
+     - rehearsal of release 4.0: ``make signoff`` from a clean clone, all six
+       configurations pass
+     - +11.1
+     - 0
+     - +39.8 / +10.3
+     - 0
+     - 0
+     - 965.1
+     - ``runs/18_release_4_0.rst``
+   * - 43
+     - ``84eda37``
+     - cluster: DRC draws on the release layout's GDS (seeds 1 to 9 with run
+       44's default draw: 836 of 1040 windows)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - ``runs/17_cluster.rst``
+   * - 44
+     - ``a1ac8de``
+     - release run of 4.0: ``make signoff`` from a clean clone, all six
+       configurations pass
+     - +11.1
+     - 0
+     - +39.8 / +10.3
+     - 0
+     - 0
+     - 965.1
+     - ``runs/18_release_4_0.rst``
+   * - 45
+     - ``6443b19``
+     - cluster: flat timing with the port budgets' reference among the
+       cluster's own registers
+     - -1.4 (flat)
+     - \-
+     - +40.4 / +11.6 (flat)
      - \-
      - \-
      - \-
