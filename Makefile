@@ -802,13 +802,14 @@ quad-signoff-scripts: $(QUAD_BUILD)/15_final.odb
 
 # Flat timing of the cluster (each block's netlist and SPEF under its instance)
 # and the same path classes with the blocks' Liberty views, in both modes at SS
-# and FF, with their differences by class; the clock report of the blocks' pins
+# and FF, with their differences by class; the flat session takes its port
+# budgets' reference registers from the session with the views
 QUAD_TIMING_DIR := $(QUAD_DIR)/checks/timing
 quad-flat-timing: $(QUAD_BUILD)/15_final.odb
 	@mkdir -p $(QUAD_TIMING_DIR)
 	@status=0; for mode in func shift; do for corner in SS FF; do \
-	  $(QUAD_ENV) MODE=$$mode CORNER=$$corner $(PNR_RUN) scripts/quad_flat_timing.tcl > $(QUAD_TIMING_DIR)/flat_$${mode}_$${corner}.log 2>&1 || { tail -5 $(QUAD_TIMING_DIR)/flat_$${mode}_$${corner}.log; status=1; }; \
 	  $(QUAD_ENV) MODE=$$mode CORNER=$$corner $(PNR_RUN) scripts/quad_view_timing.tcl > $(QUAD_TIMING_DIR)/view_$${mode}_$${corner}.log 2>&1 || { tail -5 $(QUAD_TIMING_DIR)/view_$${mode}_$${corner}.log; status=1; }; \
+	  $(QUAD_ENV) MODE=$$mode CORNER=$$corner VIEW_LOG=$(QUAD_TIMING_DIR)/view_$${mode}_$${corner}.log $(PNR_RUN) scripts/quad_flat_timing.tcl > $(QUAD_TIMING_DIR)/flat_$${mode}_$${corner}.log 2>&1 || { tail -5 $(QUAD_TIMING_DIR)/flat_$${mode}_$${corner}.log; status=1; }; \
 	done; done; \
 	$(PYTHON) scripts/quad_timing_compare.py --logs $(QUAD_TIMING_DIR) | tee $(QUAD_TIMING_DIR)/compare.txt || status=1; \
 	exit $$status

@@ -99,10 +99,11 @@ if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]
     error "nets partly without parasitics"
 }
 
-# Pick the port budgets' reference among the cluster's own registers
+# Take the port budgets' reference registers from the session with the views
 # Flat, the constraints' mean arrival would take in the blocks' registers too (clk
-# 623 ps against 588 ps at SS), so the port paths would count from another time than
-# in sign-off. A copy of the constraints names this reference instead.
+# 623 ps against 588 ps at SS), so the port paths would count from another time
+# than in sign-off. A copy of the constraints names the registers that the same
+# constraints chose with the views, as that session's log gives them.
 proc rising_arrival {pin} {
     with_output_to_variable text [list report_arrival -digits 3 $pin]
     if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -122,18 +123,27 @@ proc own_register_arrivals {clock} {
     }
     return $arrivals
 }
-proc own_mean_arrival {clock} {
-    set arrivals [own_register_arrivals $clock]
-    set times [dict values $arrivals]
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set reference {}
-    foreach {pin time} [lsort -stride 2 -index 0 $arrivals] {
-        if {$reference eq {} || abs($time - $mean) < $distance} {
-            set reference $pin
-            set distance [expr {abs($time - $mean)}]
-        }
+if {![info exists ::env(VIEW_LOG)] || ![file readable $::env(VIEW_LOG)]} {
+    error "no log of the session with the views (VIEW_LOG) to take the port budgets' reference from"
+}
+set source [open $::env(VIEW_LOG)]
+set view_log [read $source]
+close $source
+set view_references {}
+foreach {line clock pin} [regexp -all -inline -line {^port budgets of (\S+) against (\S+)$} $view_log] {
+    dict set view_references $clock $pin
+}
+foreach clock {clk reg_clk} {
+    if {![dict exists $view_references $clock]} {
+        error "$::env(VIEW_LOG) names no port budget reference of $clock"
     }
-    return [list -clock $clock -reference_pin [get_pins $reference]]
+    if {[get_pins -quiet [dict get $view_references $clock]] eq ""} {
+        error "no pin [dict get $view_references $clock] in the flat netlist"
+    }
+}
+proc view_reference {clock} {
+    global view_references
+    return [list -clock $clock -reference_pin [get_pins [dict get $view_references $clock]]]
 }
 set source [open $sdc]
 set text [read $source]
@@ -142,7 +152,7 @@ if {[string first {[at_mean_arrival } $text] < 0} {
     error "$sdc sets no port budget by the mean arrival"
 }
 set own_sdc [file tempfile own_sdc_path .sdc]
-puts -nonewline $own_sdc [string map {{[at_mean_arrival } {[own_mean_arrival }} $text]
+puts -nonewline $own_sdc [string map {{[at_mean_arrival } {[view_reference }} $text]
 close $own_sdc
 
 # Read the constraints with the tree built
