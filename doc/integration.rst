@@ -429,25 +429,18 @@ quad-flat-timing``). Paths through the blocks' pins agree within 6 ps:
      - -1.3 ps
      - -0.4 ps
 
-With the port budgets' reference taken among the cluster's own registers in
-the flat session too, as sign-off does with the views, the register port's
-port paths agree within 1.5 ps in ``func``.
+With the port budgets counted from the same reference registers in the flat
+session as in the session with the views, every path class agrees within
+5.7 ps in both modes, the register port's and the scan inputs' port paths
+included.
 
 The views model ``func`` alone, because the block writes its Liberty from its
 ``func`` constraints, with ``scan_en`` and ``test_mode`` at 0. In ``shift``
-they lack the reset bypass from ``reg_rst_n`` to ``reg_ack`` and the clock
-paths of gates whose test enable is held on, so three parts read more than
-10 ps from flat timing (``runs/17_cluster.rst``, run 45). Each lies on the
-safe side for hold, and the one setup part that the views read better has
+they lack the reset bypass from ``reg_rst_n`` to ``reg_ack``, and they keep
+the block's shortest ``func`` arc to ``smp_ready``, so two parts read more
+than 10 ps from flat timing (``runs/17_cluster.rst``, run 45). Both lie on
+the safe side for hold, and the setup part that the views read better has
 7.5 ns of slack flat. If your SoC times ``shift`` through the blocks, time it
-flat.
-
-The path from ``scan_in[i]`` into detector 0 reads 12.0 ps better through the
-views than flat at SS (1.8 ps at FF), and flat it misses its ``func`` budget
-by 1.4 ps (``scan_in[31]``), where the views give +10.6 ps. The path ends on a
-scan input, which carries no data while ``scan_en`` is 0. The cause of the
-12 ps was not found. Keep the external delay of ``scan_in`` at least 15 ps
-below its 50% budget in ``func`` (455 ps rather than 470.5 ps), or time it
 flat.
 
 3.1's views are used as released.

@@ -719,9 +719,8 @@ Known limitations
 
 * Two mutants of sign-off's draw survive the cluster's bench (21 and 97).
   Read from the RTL, neither can change a port.
-* The views model ``func`` alone, and flat timing misses the ``func`` budget
-  of ``scan_in[31]`` into detector 0 by 1.4 ps, where the views read
-  +10.6 ps (``doc/integration.rst``).
+* The block's views model ``func`` alone, so the cluster's ``shift``
+  timing through the blocks is judged flat (``doc/integration.rst``).
 * The bump pitch of 27 um is finer than an SoC usually offers.
 * DRC was run on 10 draws, which checked 836 of the cluster's 1040
   windows, not on every window.

@@ -335,57 +335,48 @@ by at most one a cycle below ``DEPTH`` (5) and, at ``DEPTH``, a read is
 issued only together with a pop, so it never exceeds 5, in the original or
 in the mutant. No stimulus can reach the states where the term matters.
 
-Flat timing with the cluster's own reference (run 45)
------------------------------------------------------
+Flat timing with the views' reference (run 45)
+----------------------------------------------
 
-From commit ``6443b19`` the flat session reads a run-time copy of the
-constraints in which the port budgets' reference is the cluster register
-nearest the mean clock arrival at the cluster's own registers, as in
-sign-off's session with the views. Run 45 is ``make quad-flat-timing`` on the
-release run's layout (the same GDS sum as run 44's). The worst flat path of
-each class:
+A flat session's ``at_mean_arrival`` picks the port budgets' reference among
+the blocks' registers too. From commit ``20f802b`` the flat session reads a
+run-time copy of the constraints that names the reference registers which
+the same constraints chose in the session with the views, by mode and
+corner. A first attempt (commit ``6443b19``) took the register nearest the
+cluster's own mean arrival instead. That equalled the register port's port
+paths, but its ``clk`` reference at SS arrived 8.1 ps later than the views'
+one, and the scan inputs still read 12 ps apart, flat setup on
+``scan_in[31]`` then missing by 1.4 ps.
+
+Run 45 is ``make quad-flat-timing`` at ``20f802b`` on the release run's
+layout (the same GDS sum as run 44's). The worst flat path of each class:
 
 .. code-block:: text
 
    mode  corner side  class              flat ps  path
    func  SS     setup slice_to_block       133.9  u_core_reset.stage_2 -> u_det[3]/u_drain.u_output_gate.u_icg/ENA
    func  SS     setup block_to_slice        21.2  u_det[2]/u_packer.ready -> u_smp_slice_2.output_data[16]/D
-   func  SS     setup register_port       1240.0  u_reg_port.reg_rdata[13] -> reg_rdata[13]
+   func  SS     setup register_port       1238.5  u_reg_port.reg_rdata[13] -> reg_rdata[13]
    func  SS     setup inside_blocks         35.2  u_det[2]/g_lane[1].u_lane.ideal[13] -> u_det[2]/...u_backward_bmu.branch_metric[15]/D
    func  FF     hold  slice_to_block        32.1  u_smp_slice_2.output_data[29] -> u_det[2]/u_packer.in_data[29]/D
    func  FF     hold  block_to_slice        62.6  u_det[2]/u_drain.llr_data[46] -> u_llr_slice_2.output_data[46]/D
    func  FF     hold  register_port         21.6  reg_wdata[13] -> u_reg_port.det_wdata[13]/D
    func  FF     hold  inside_blocks         16.6  u_det[3]/g_lane[0].u_lane.backward_tag_line[8] -> ...backward_tag_line[6]/SI
-   shift SS     setup scan_links          4528.1  scan_in[31] -> u_det[0]/u_transpose...history[22]/SI
-   shift FF     hold  scan_links            26.0  scan_in[9] -> u_det[0]/g_lane[1].u_lane.u_llr.llr[10]/SI
+   shift SS     setup scan_links          4536.2  scan_in[31] -> u_det[0]/u_transpose...history[22]/SI
+   shift FF     hold  scan_links            26.5  scan_in[9] -> u_det[0]/g_lane[1].u_lane.u_llr.llr[10]/SI
 
-Every class of ``func`` now agrees within 5.7 ps at SS and FF, the register
-port's port paths included (0.0 to 1.5 ps). Over all paths, flat timing
-reads +11.6 ps of hold at FF, and misses setup at SS by 1.4 ps on a path
-that no class holds in ``func``:
+Every class agrees within 5.7 ps in both modes at SS and FF, the register
+port's port paths exactly and the scan inputs within 4.8 ps. Over all paths,
+flat timing reads +6.7 ps of setup at SS (``scan_in[31]`` into detector 0,
++10.6 ps through the views) and +11.6 ps of hold at FF, as the views do.
 
-.. code-block:: text
-
-   view func SS all setup 10.6   scan_in[31] -> u_det[0]/scan_in[31]
-   flat func SS all setup -1.4   scan_in[31] -> u_det[0]/u_transpose.g_history[1].g_later.history[22]/SI
-
-The path starts at the port with its 50% budget and ends on a scan input
-of detector 0, which carries no data in ``func``, where ``scan_en`` is 0. In
-``shift`` the same path reads 12.0 ps apart at SS and 1.8 ps at FF. Flat,
-it runs through two delay cells inside the block (an ``HB1xp67`` with 265 ps
-of slew, then an ``HB3xp67``, 291 ps together). The cause of the 12 ps was
-not found: derates on those cells would explain the setup side, but the
-hold side reads 21.8 ps better flat, not worse.
-
-Three parts of ``shift`` still differ by more than 10 ps:
+Two parts of ``shift`` differ by more than 10 ps:
 
 .. code-block:: text
 
    mode   corner part                       side    view ps   flat ps  view-flat
    shift  SS     block_to_slice.smp_ready   hold      302.9     378.2      -75.3
    shift  SS     register_port.block_pins   setup    8605.6    7506.1     1099.5
-   shift  SS     scan_links.input_ports     hold      126.1     147.9      -21.8
-   shift  SS     scan_links.input_ports     setup    4540.1    4528.1       12.0
    shift  FF     block_to_slice.smp_ready   hold      180.0     215.3      -35.3
    shift  FF     register_port.block_pins   setup    9291.5    8813.9      477.6
 
@@ -396,11 +387,13 @@ the flat session holds ``test_mode`` at 1, so the reset bypass joins
 ``reg_rst_n`` to ``reg_ack`` through each block. The worst flat
 ``register_port.block_pins`` path runs that way, from ``reg_rst_n`` through
 ``u_det[0]`` to ``u_reg_port.reg_rdata[0]``, and the view has no such arc.
-The ``smp_ready`` and scan-input parts differ in the blocks' clock paths,
-whose gates have their test enable held at 1 in ``shift``. Each difference
-lies on the safe side for hold, and the one setup part that the views read
-better has 7.5 ns of slack flat, so no view was changed. A ``shift`` view of
-the block would need a second Liberty per corner, which the sign-off
+Flat, the worst ``smp_ready`` hold path in ``shift`` runs from
+``u_det[0]/u_packer.ready`` through eight cells to a slice. The views keep
+the block's shortest ``func`` arc to ``smp_ready``, which the constants of
+``shift`` appear to disable flat, so they read hold worse. Both
+differences lie on the safe side for hold, and the setup part that the views
+read better has 7.5 ns of slack flat, so no view was changed. A ``shift``
+view of the block would need a second Liberty a corner, which the sign-off
 configuration cannot take.
 
 DRC draws (run 43)
@@ -431,13 +424,10 @@ Not checked
 * DRC has not been run on every window of the cluster's GDS: 204 of the
   1040 windows were never drawn, 21 of them at the cluster's own area
   (run 43).
-* Flat timing misses setup at SS in ``func`` by 1.4 ps on ``scan_in[31]``
-  into detector 0, where the views read +10.6 ps. The cause of the 12 ps
-  between them was not found (run 45).
-* Three parts of ``shift`` differ from flat timing by more than 10 ps,
-  because the block's views model ``func`` alone (run 45). The causes of the
-  ``smp_ready`` and scan-input parts were read from the clock paths and not
-  traced path by path.
+* Two parts of ``shift`` differ from flat timing by more than 10 ps,
+  because the block's views model ``func`` alone (run 45). The cause of the
+  ``smp_ready`` part was inferred from the flat path and not traced in
+  the block's own session.
 * Mutants 21 and 97 survive the cluster's bench. The reasons above are read
   from the RTL. Sign-off's proof of each (``mutants/proofs/proof21.log`` and
   ``proof97.log`` of run 41) ended with an empty log, so neither is proved.

@@ -84,7 +84,8 @@ of 13.9 ps at FF, and the supply pins equal to 3.0's.
 The flat timing of this run still took the port budgets' reference among
 all registers, so its register-port and scan-input classes read up to 88.5 ps
 from the views, as in run 38. Run 45 (``runs/17_cluster.rst``) repeats it on
-the same layout with the cluster's own reference.
+the same layout with the views' reference registers, and every class then
+agrees within 5.7 ps.
 
 Not checked
 -----------

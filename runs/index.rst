@@ -495,10 +495,10 @@ recorded sign-off run.
      - 965.1
      - ``runs/18_release_4_0.rst``
    * - 45
-     - ``6443b19``
-     - cluster: flat timing with the port budgets' reference among the
-       cluster's own registers
-     - -1.4 (flat)
+     - ``20f802b``
+     - cluster: flat timing with the port budgets' reference of the session
+       with the views
+     - +6.7 (flat)
      - \-
      - +40.4 / +11.6 (flat)
      - \-
