@@ -63,6 +63,12 @@ proc spread {values} {
 
 source flow/quad/block_insertion.tcl
 
+# Limit of a figure in the settings' clock report limits, or none
+proc limit_of {key} {
+    global clock_report_limits
+    expr {[dict exists $clock_report_limits $key] ? [dict get $clock_report_limits $key] : ""}
+}
+
 # Blocks from the bottom of the column up, and the cluster's registers by clock
 set blocks {}
 foreach inst [$block getInsts] {
@@ -115,6 +121,20 @@ foreach clock {clk reg_clk} {
         puts [format "clock %s %s pins %.1f spread %.1f insertion %.1f registers %.1f skew %.1f aim %+.1f" \
             $clock $corner $pin_mean $pin_spread $insertion_mean $register_mean [spread $times] \
             [expr {$register_mean - $pin_mean - $insertion_mean}]]
+        set aim [expr {$register_mean - $pin_mean - $insertion_mean}]
+        if {[info exists clock_report_limits]} {
+            foreach {figure value limit} [list \
+                pins $pin_mean [limit_of $clock,$corner,pins] \
+                registers $register_mean [limit_of $clock,$corner,registers] \
+                aim [expr {abs($aim)}] [limit_of $clock,aim]] {
+                if {$limit eq ""} continue
+                set verdict [expr {$value <= $limit ? "PASS" : "FAIL"}]
+                puts [format "%s  %s %s at %s: %.1f ps (at most %.0f)" $verdict $clock $figure $corner $value $limit]
+                if {$verdict eq "FAIL"} {
+                    set failed 1
+                }
+            }
+        }
         if {$corner in $limited_corners} {
             set verdict [expr {$pin_spread <= $spread_limit($clock) ? "PASS" : "FAIL"}]
             puts [format "%s  %s pin spread at %s: %.1f ps (at most %.0f)" $verdict $clock $corner $pin_spread $spread_limit($clock)]
