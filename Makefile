@@ -250,6 +250,8 @@ endef
 ifeq ($(GRADE),)
 views: $(VIEWS_MANIFEST) $(ECO_VIEWS_MANIFEST)
 	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory GRADE=$(grade) views &&) true
+	$(MAKE) --no-print-directory quad-views
+	$(MAKE) --no-print-directory quad-mid-views
 else
 views: $(VIEWS_MANIFEST)
 endif
@@ -327,6 +329,7 @@ signoff: $(FINAL_DIR)/$(DESIGN).gds $(VIEWS_MANIFEST) $(ECO_FINAL_DIR)/$(DESIGN)
 	  $(MAKE) --no-print-directory eco-signoff || status=1; \
 	  for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade signoff || status=1; done; \
 	  $(MAKE) --no-print-directory quad-signoff || status=1; \
+	  $(MAKE) --no-print-directory quad-mid-signoff || status=1; \
 	  exit $$status
 else
 signoff: $(FINAL_DIR)/$(DESIGN).gds $(VIEWS_MANIFEST) $(GRADE_DESIGN) base-final slot-final
@@ -633,22 +636,39 @@ eco-signoff-scripts: $(ECO_BUILD)/15_final.odb $(ECO_NETLIST)
 # hardened macro, from the views of its build, behind the cluster's registered
 # ports. Its stages run in a folder of their own with the cluster's overlay on the
 # flow's settings, and reuse the block's stage scripts where they serve.
+#
+# Release 4.1, the cluster clocked from the middle of the column, is an overlay on
+# 4.0's cluster (QUAD_VARIANT=mid, or make quad-mid-TARGET for any quad-TARGET):
+# the same RTL, design description and block views, with its own settings
+# (flow/grades/quad_mid.tcl), folder, configuration and sign-off output, so that
+# 4.0 keeps its manifest. Its sign-off reads 4.0's final layout and abstract.
 QUAD := galingale_quad
-QUAD_DIR := build/quad
+QUAD_VARIANT ?=
+QUAD_BASE_DIR := build/quad
+QUAD_BASE_BUILD := $(QUAD_BASE_DIR)/flow
+ifeq ($(QUAD_VARIANT),)
+QUAD_GRADE := quad
+QUAD_NAME := $(QUAD)
+else
+QUAD_GRADE := quad_$(QUAD_VARIANT)
+QUAD_NAME := $(QUAD)_$(QUAD_VARIANT)
+endif
+QUAD_DIR := build/$(QUAD_GRADE)
 QUAD_BUILD ?= $(QUAD_DIR)/flow
 QUAD_STAMPS := $(QUAD_BUILD)/stamps
-QUAD_DESIGN := $(QUAD_DIR)/design.json
-QUAD_CONFIG := signoff/$(QUAD).toml
-QUAD_SIGNOFF_OUT := build/signoff/$(QUAD)
+QUAD_DESIGN := $(QUAD_BASE_DIR)/design.json
+QUAD_CONFIG := signoff/$(QUAD_NAME).toml
+QUAD_SIGNOFF_OUT := build/signoff/$(QUAD_NAME)
 QUAD_NETLIST := $(QUAD_BUILD)/synth/$(QUAD).synth.v
 QUAD_FINAL_DIR := $(QUAD_BUILD)/final
 QUAD_RTL_OWN := rtl/quad/quad_slice.v rtl/quad/quad_reg_port.v rtl/quad/galingale_quad.v
 QUAD_RTL = $(MEMGATE_TREE)/rtl/det_reset_sync.v $(MEMGATE_TREE)/rtl/det_clock_gate.v $(QUAD_RTL_OWN)
 QUAD_BLOCK_VIEWS := build/grades/c65lp/flow/views
-QUAD_SETTINGS := flow/settings.tcl flow/grades/quad.tcl constraints/$(QUAD).func.sdc constraints/$(QUAD).shift.sdc
+QUAD_SETTINGS := flow/settings.tcl flow/grades/quad.tcl $(if $(QUAD_VARIANT),flow/grades/$(QUAD_GRADE).tcl) \
+                 constraints/$(QUAD).func.sdc constraints/$(QUAD).shift.sdc
 QUAD_COMMON := $(QUAD_SETTINGS) flow/common.tcl $(QUAD_BLOCK_VIEWS)/galingale_det.manifest
-QUAD_ENV := GRADE=quad BUILD_DIR=$(QUAD_BUILD) NETLIST=$(QUAD_NETLIST) THREADS=$(THREADS)
-quad_setting = $(shell echo 'source flow/settings.tcl; puts [concat $(1)]' | GRADE=quad $(TCLSH))
+QUAD_ENV := GRADE=$(QUAD_GRADE) BUILD_DIR=$(QUAD_BUILD) NETLIST=$(QUAD_NETLIST) THREADS=$(THREADS)
+quad_setting = $(shell echo 'source flow/settings.tcl; puts [concat $(1)]' | GRADE=$(QUAD_GRADE) $(TCLSH))
 
 QUAD_STAGES := 1_floorplan 2_macros 3_pins 4_scan 5_taps 6_grid 7_place 8_spares 9_repair 10_detail \
                11_cts 12_groute 13_droute 13_vt 13_hold 14_fill 15_final
@@ -661,6 +681,11 @@ quad_script_8_spares := flow/quad/scan_chains.tcl
 quad_script_11_cts := flow/quad/cts.tcl
 quad_script_13_vt := flow/quad/routed.tcl
 quad_script_14_fill := flow/quad/fill.tcl
+ifneq ($(QUAD_VARIANT),)
+quad_script_3_pins := flow/quad_mid/pins.tcl
+quad_script_11_cts := flow/quad_mid/cts.tcl
+quad_script_13_vt := flow/quad_mid/routed.tcl
+endif
 $(foreach stage,$(QUAD_STAGES),$(if $(quad_script_$(stage)),,$(eval quad_script_$(stage) := $(script_$(stage)))))
 
 quad_inputs_synth := $(QUAD_RTL) tools/synth.tcl $(QUAD_SETTINGS) $(QUAD_BLOCK_VIEWS)/galingale_det.manifest
@@ -670,6 +695,11 @@ $(foreach stage,$(filter-out 1_floorplan,$(QUAD_STAGES)),\
   $(eval quad_inputs_$(stage) := $(quad_script_$(stage)) $(QUAD_BUILD)/$(previous).odb $(QUAD_COMMON))\
   $(eval previous := $(stage)))
 quad_inputs_11_cts += flow/quad/block_insertion.tcl
+ifneq ($(QUAD_VARIANT),)
+quad_inputs_3_pins += flow/quad/pins.tcl
+quad_inputs_11_cts += flow/quad_mid/clock.tcl
+quad_inputs_13_vt += flow/quad/block_insertion.tcl flow/quad_mid/clock.tcl
+endif
 
 .PHONY: quad-design quad-synth quad-floorplan quad-place quad-dplace quad-cts quad-groute quad-droute quad-final quad-gds \
         quad-views quad-bench quad-bench-runs quad-signoff quad-image quad-block
@@ -725,7 +755,7 @@ $(QUAD_FINAL_DIR)/$(QUAD).gds: $(QUAD_BUILD)/15_final.odb flow/stream_gds.py $(Q
 # Picture of the routed cluster
 quad-image: $(QUAD_FINAL_DIR)/$(QUAD).png
 $(QUAD_FINAL_DIR)/$(QUAD).png: $(QUAD_BUILD)/15_final.odb scripts/layout_image.tcl
-	GRADE=quad IMAGE_DEF=$(QUAD_FINAL_DIR)/$(QUAD).def IMAGE_PNG=$(abspath $@) $(IMAGE_RUN) scripts/layout_image.tcl
+	GRADE=$(QUAD_GRADE) IMAGE_DEF=$(QUAD_FINAL_DIR)/$(QUAD).def IMAGE_PNG=$(abspath $@) $(IMAGE_RUN) scripts/layout_image.tcl
 
 # Sign-off's bench of the cluster, without and with coverage and mutants
 quad-bench-runs: $(QUAD_DESIGN)
@@ -733,6 +763,12 @@ quad-bench-runs: $(QUAD_DESIGN)
 
 quad-bench: $(QUAD_DESIGN)
 	$(SIGNOFF_RUN) $(QUAD_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_quad_bench
+
+# Sign-off's early checks of the constraints on the synthesized netlist, which
+# CI does not place, so no taps are judged
+.PHONY: quad-early
+quad-early: $(QUAD_NETLIST) $(QUAD_DESIGN)
+	$(EARLY_RUN) $(QUAD_NETLIST) --out build/signoff_early_$(QUAD_GRADE) $(QUAD_CONFIG)
 
 # Hand-off views of the cluster, as the block's
 QUAD_VIEWS_DIR := $(QUAD_BUILD)/views
@@ -764,11 +800,12 @@ $(QUAD_VIEWS_DIR)/$(QUAD).manifest: $(QUAD_BUILD)/13_droute.odb $(QUAD_BUILD)/15
 # without a layout.
 # 27 um is the largest pitch tried at which the cluster's drop and the block's own
 # stay within 2% together on both rails (runs/17_cluster.rst).
+# Release 4.1 takes 4.0's grid, from 4.0's final layout.
 QUAD_BUMP_PITCH ?= 27
 QUAD_BUMPS := signoff/$(QUAD).bumps.toml
 quad-bumps: $(QUAD_BUMPS)
-$(QUAD_BUMPS): $(QUAD_FINAL_DIR)/$(QUAD).gds scripts/bump_sources.py FORCE
-	$(PYTHON) scripts/bump_sources.py $(QUAD_FINAL_DIR)/$(QUAD).def --pitch $(QUAD_BUMP_PITCH) --output $@.new
+$(QUAD_BUMPS): $(QUAD_BASE_BUILD)/final/$(QUAD).gds scripts/bump_sources.py FORCE
+	$(PYTHON) scripts/bump_sources.py $(QUAD_BASE_BUILD)/final/$(QUAD).def --pitch $(QUAD_BUMP_PITCH) --output $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 # The cluster's own checks: idle levels of its clock gates, scan shift through
@@ -784,8 +821,13 @@ quad-scan-shift: $(QUAD_FINAL_DIR)/$(QUAD).gds
 quad-ir-sum:
 	$(PYTHON) scripts/ir_sum.py $(QUAD_SIGNOFF_OUT)/report.json build/signoff/$(DESIGN)_c65lp/report.json
 
-# Sign-off of the cluster, after the block's, then the project's own checks
-quad-signoff: $(QUAD_VIEWS_DIR)/$(QUAD).manifest $(QUAD_BUMPS) $(QUAD_DESIGN)
+# Sign-off of the cluster, after the block's, then the project's own checks.
+# Release 4.1's sign-off reads 4.0's final layout and views, built first.
+ifneq ($(QUAD_VARIANT),)
+$(QUAD_BASE_BUILD)/final/$(QUAD).gds $(QUAD_BASE_BUILD)/views/$(QUAD).manifest: FORCE
+	@$(MAKE) --no-print-directory QUAD_VARIANT= $@
+endif
+quad-signoff: $(QUAD_VIEWS_DIR)/$(QUAD).manifest $(QUAD_BUMPS) $(QUAD_DESIGN) $(if $(QUAD_VARIANT),$(QUAD_BASE_BUILD)/views/$(QUAD).manifest)
 	@status=0; \
 	  $(SIGNOFF_RUN) $(QUAD_CONFIG) --out $(QUAD_SIGNOFF_OUT) || status=1; \
 	  $(MAKE) --no-print-directory quad-signoff-scripts || status=1; \
@@ -798,7 +840,22 @@ quad-signoff-scripts: $(QUAD_BUILD)/15_final.odb
 	  $(MAKE) --no-print-directory quad-ir-sum || status=1; \
 	  $(MAKE) --no-print-directory quad-clock-report || status=1; \
 	  $(MAKE) --no-print-directory quad-flat-timing || status=1; \
+	  if [ -n "$(QUAD_VARIANT)" ]; then $(MAKE) --no-print-directory quad-slot || status=1; fi; \
 	  exit $$status
+
+# A variant's signal pins against 4.0's final layout (every pin but clk at its
+# place, layer and size, and in its order on each edge), and its abstract's supply
+# pins against 4.0's, which sign-off's frozen check does not judge
+.PHONY: quad-slot quad-pins quad-supply-pins
+quad-slot: quad-pins quad-supply-pins
+quad-pins: $(QUAD_FINAL_DIR)/$(QUAD).gds $(QUAD_BASE_BUILD)/final/$(QUAD).gds
+	$(PYTHON) scripts/slot_pins.py $(QUAD_BASE_BUILD)/final/$(QUAD).def $(QUAD_FINAL_DIR)/$(QUAD).def --except clk
+quad-supply-pins: $(QUAD_VIEWS_DIR)/$(QUAD).manifest $(QUAD_BASE_BUILD)/views/$(QUAD).manifest
+	$(PYTHON) scripts/supply_pins.py $(QUAD_BASE_BUILD)/views/$(QUAD).lef $(QUAD_VIEWS_DIR)/$(QUAD).lef
+
+# Any cluster target of release 4.1
+quad-mid-%: FORCE
+	@$(MAKE) --no-print-directory QUAD_VARIANT=mid quad-$*
 
 # Flat timing of the cluster (each block's netlist and SPEF under its instance)
 # and the same path classes with the blocks' Liberty views, in both modes at SS
@@ -817,3 +874,15 @@ quad-flat-timing: $(QUAD_BUILD)/15_final.odb
 quad-clock-report: $(QUAD_BUILD)/15_final.odb
 	@mkdir -p $(QUAD_DIR)/checks
 	$(QUAD_ENV) $(PNR_RUN) scripts/quad_clock_report.tcl 2>&1 | tee $(QUAD_DIR)/checks/clock_report.log | grep -E '^(clock|PASS|FAIL|Error)'
+
+# Delay, slew, wire and layers of each stage of both clocks' trees on the routed
+# extraction, and the hold buffers by the path class that they pad
+.PHONY: quad-clock-stages quad-hold-classes
+quad-clock-stages: $(QUAD_BUILD)/15_final.odb
+	@mkdir -p $(QUAD_DIR)/checks
+	$(QUAD_ENV) $(PNR_RUN) scripts/quad_clock_stages.tcl > $(QUAD_DIR)/checks/clock_stages.log 2>&1 || { tail -5 $(QUAD_DIR)/checks/clock_stages.log; exit 1; }
+	@grep -E '^stage' $(QUAD_DIR)/checks/clock_stages.log
+
+quad-hold-classes: $(QUAD_BUILD)/15_final.odb
+	@mkdir -p $(QUAD_DIR)/checks
+	$(QUAD_ENV) $(PNR_RUN) scripts/quad_hold_buffers.tcl 2>&1 | tee $(QUAD_DIR)/checks/hold_classes.log | grep -E '^(class|total|PASS|FAIL|Error)'

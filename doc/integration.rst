@@ -67,7 +67,7 @@ files go to ``build/flow/views_work/``.
 Views of each release
 ~~~~~~~~~~~~~~~~~~~~~
 
-``make views`` builds the views of both releases, each folder with its own
+``make views`` builds the views of every release, each folder with its own
 manifest. Release 1.1 is release 1.0 with a metal-only ECO on the spare cells
 (``doc/releases.rst``), so some views are equal in both:
 

@@ -7,7 +7,7 @@
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-steps=${CI_STEPS:-"model-test lane-test bench eco-bench g1250-bench-runs c65lp-bench-runs quad-bench-runs lanes3 idle c65lp-idle quad-idle xcheck flow-ci g1250-flow-ci c65-flow-ci c65lp-flow-ci equiv scan-shift xcheck-netlist early"}
+steps=${CI_STEPS:-"model-test lane-test bench eco-bench g1250-bench-runs c65lp-bench-runs quad-bench-runs lanes3 idle c65lp-idle quad-idle xcheck flow-ci g1250-flow-ci c65-flow-ci c65lp-flow-ci equiv scan-shift xcheck-netlist early quad-early quad-mid-early"}
 passed=0
 failed=0
 failures=""
