@@ -49,6 +49,14 @@ set pin_aim_options {
 # the routed trim only swaps a few cells.
 set placement_aim_goals {clk,SS 19.8 clk,FF 15.2 reg_clk,SS 8.4 reg_clk,FF 19.0}
 
+# Hold repair at global route
+# With the trees aimed at both corners, hold met at 6.4 ps before the global-route
+# repair, which still padded 838 ends that met it, for coupling, with 977 buffers
+# on the block-to-slice and slice-to-port paths. A margin just under 0 leaves that
+# padding out; the routed stage repairs hold on the extracted wires with its own
+# margin of 6 ps.
+set route_hold_margin -0.001
+
 # Clock report
 # The blocks' clk pins and the cluster's clk registers at SS, and each clock's
 # aim at every corner (run record of release 4.1)
