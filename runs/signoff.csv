@@ -90,3 +90,17 @@ galingale_quad,setup_slack_ns,0.011094
 galingale_quad,synth_cells,3095
 galingale_quad,timed_endpoints,5438
 galingale_quad,wire_length_um,135301
+galingale_quad_mid,bench_segment_cycles,7045
+galingale_quad_mid,cell_area_um2,909.617
+galingale_quad_mid,core_area_um2,97328.1
+galingale_quad_mid,die_area_um2,100369
+galingale_quad_mid,excepted_endpoints,489
+galingale_quad_mid,exceptions,14
+galingale_quad_mid,hold_slack_ns,0.006899
+galingale_quad_mid,max_delays_ns,14.941
+galingale_quad_mid,period_ns,0.941
+galingale_quad_mid,power_mw,234.615
+galingale_quad_mid,setup_slack_ns,0.023
+galingale_quad_mid,synth_cells,3095
+galingale_quad_mid,timed_endpoints,5438
+galingale_quad_mid,wire_length_um,134158
