@@ -343,6 +343,83 @@ def cells_per_window(path, grid):
     return counts
 
 
+# Placed macros of a DEF, sized from their LEF
+
+LEF_MACRO = re.compile(r"^MACRO\s+(\S+)")
+LEF_SIZE = re.compile(r"^SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;")
+LEF_CLASS = re.compile(r"^CLASS\s+(\S+)")
+PLACED = re.compile(r"^- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)")
+TURNED = ("E", "W", "FE", "FW")
+
+
+def read_lef_sizes(path):
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise Failure(f"{path}: unreadable ({error})")
+    # Keep hard blocks only, since standard cells would list every placed cell
+    sizes, name, kind, size = {}, None, None, None
+    with handle:
+        for line in handle:
+            stripped = line.strip()
+            if match := LEF_MACRO.match(stripped):
+                name, kind, size = match.group(1), None, None
+            elif name is None:
+                continue
+            elif match := LEF_CLASS.match(stripped):
+                kind = match.group(1).rstrip(";")
+            elif match := LEF_SIZE.match(stripped):
+                size = (float(match.group(1)), float(match.group(2)))
+            elif stripped == f"END {name}":
+                if kind == "BLOCK" and size is not None:
+                    sizes[name] = size
+                name = None
+    if not sizes:
+        raise Failure(f"{path}: no MACRO of CLASS BLOCK with a SIZE")
+    return sizes
+
+
+def read_macros(def_path, lef_path):
+    sizes = read_lef_sizes(lef_path)
+    units, lines = read_def_section(def_path, "COMPONENTS")
+
+    # Join each component onto one line
+    statements, text = [], []
+    for stripped in lines:
+        if stripped.startswith("- ") and text:
+            statements.append(" ".join(text))
+            text = []
+        text.append(stripped)
+    if text:
+        statements.append(" ".join(text))
+
+    macros = []
+    for statement in statements:
+        words = statement.split()
+        if len(words) < 3 or words[2] not in sizes:
+            continue
+        match = PLACED.match(statement)
+        if not match:
+            raise Failure(f"{def_path}: {words[1]} ({words[2]}) is not placed")
+        name, master, x, y, orient = match.groups()
+        width, height = sizes[master]
+        if orient in TURNED:
+            width, height = height, width
+        left, bottom = int(x) / units, int(y) / units
+        macros.append({"name": name.replace("\\", ""), "master": master,
+                       "box": (left, bottom, left + width, bottom + height)})
+    if not macros:
+        raise Failure(f"{def_path}: places none of the macros of {lef_path} ({', '.join(sorted(sizes))})")
+    return macros
+
+
+def cells_inside(grid, box):
+    # Windows that lie wholly inside the box, to the nearest nanometre
+    return [(column, row) for column in range(grid["columns"]) for row in range(grid["rows"])
+            if all(inner >= outer - 0.0005 for inner, outer in zip(tile(grid, (column, row))[:2], box[:2]))
+            and all(inner <= outer + 0.0005 for inner, outer in zip(tile(grid, (column, row))[2:], box[2:]))]
+
+
 def print_map(grid, counts):
     say(f"  coverage map, row {grid['rows'] - 1} on top (digit: runs that checked the window, .: none)")
     for row in reversed(range(grid["rows"])):
@@ -367,6 +444,9 @@ def main():
     parser.add_argument("--json", type=Path, help="also write the result to this file")
     parser.add_argument("--changed", nargs=2, type=Path, metavar=("OLD_DEF", "NEW_DEF"),
                         help="also list the windows in which the routing of some net differs between two DEF files")
+    parser.add_argument("--macros", nargs=2, type=Path, metavar=("DEF", "LEF"),
+                        help="also list the windows wholly over a macro of the LEF placed in the DEF, "
+                             "and the union over those and over the rest")
     args = parser.parse_args()
 
     try:
@@ -462,6 +542,41 @@ def main():
                 label = f"{low} to {high}" if high not in (None, low) else (f"{low}" if high == low else f"{low} or more")
                 say(f"  {label:12s} {int(chosen.sum()):4d} windows, {int((chosen & (counts > 0)).sum()):4d} checked")
 
+        macros = None
+        if args.macros:
+            placed = read_macros(*args.macros)
+            over = np.zeros((grid["columns"], grid["rows"]), dtype=bool)
+            say("")
+            say(f"{len(placed)} macros placed in {args.macros[0]}, sized from {args.macros[1]}")
+            listed = []
+            for macro in placed:
+                inside = cells_inside(grid, macro["box"])
+                for cell in inside:
+                    over[cell] = True
+                checked = sum(1 for cell in inside if counts[cell] > 0)
+                box = " ".join(f"{value:.3f}" for value in macro["box"])
+                say(f"  {macro['name']:12s} {macro['master']}  box {box} um: "
+                    f"{len(inside)} windows wholly inside, {checked} checked")
+                listed.append({"name": macro["name"], "master": macro["master"], "box_um": list(macro["box"]),
+                               "cells": [list(cell) for cell in inside]})
+            if not over.any():
+                raise Failure("no window lies wholly inside a macro, so the grid and the macros disagree")
+
+            # Windows that reach the space between and around the macros
+            rest = ~over
+            outside = [cell for cell in unchecked if rest[cell]]
+            say(f"windows wholly over a macro: {int(over.sum())}, {int((over & (counts > 0)).sum())} checked")
+            say(f"windows reaching past the macros: {int(rest.sum())}, {int((rest & (counts > 0)).sum())} checked, "
+                f"{len(outside)} unchecked")
+            if outside:
+                say("unchecked cells reaching past the macros:")
+                names = [cell_name(cell) for cell in outside]
+                for start in range(0, len(names), 12):
+                    say("  " + " ".join(names[start:start + 12]))
+            macros = {"placed": listed, "over": int(over.sum()), "over_checked": int((over & (counts > 0)).sum()),
+                      "rest": int(rest.sum()), "rest_checked": int((rest & (counts > 0)).sum()),
+                      "rest_unchecked": [list(cell) for cell in outside]}
+
         if args.json:
             result = {
                 "total": total, "covered": covered,
@@ -474,6 +589,8 @@ def main():
                 "unchecked": [list(cell) for cell in unchecked],
                 "changed": changed,
             }
+            if macros is not None:
+                result["macros"] = macros
             args.json.write_text(json.dumps(result, indent=1) + "\n")
             say(f"wrote {args.json}")
 
