@@ -585,3 +585,71 @@ faults, and the plan was fixed for each. The level's configuration is
        5.13 um with rows of 1.13 um (four rows), gaps of 6.48 and 5.67 um,
        all tapped; die 195.858 x 512.460 um, 100,369 um2, the blocks fill
        80.5%.
+
+Release 4.1: the cluster clocked from the middle of the column
+--------------------------------------------------------------
+
+The review of the plan's section on release 4.1 read it against the
+requirements, the whole plan, the cluster's locked limits, its pin,
+clock-tree, grid and clock-report scripts, its constraints and sign-off
+configuration, its run record and integration notes, and the sign-off
+command's help. It found four faults, and the plan was fixed for each. The
+level's configuration is ``signoff/galingale_quad_mid.toml``, and its record
+is ``runs/19_quad_mid.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 24 20 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - T1
+     - Moving ``reg_clk`` to the east edge broke the register port's north
+       edge, and its tree would have run about 190 um up and 100 um across to
+       the register port.
+     - high
+     - ``reg_clk`` stays at 4.0's north pin, with its root beside the port
+       and its trunk down the east strip through repeaters. ``clk`` alone
+       moves.
+     - The project's slot pin comparison and sign-off's ``frozen`` on the
+       derivative.
+     - Run 47: ``frozen`` 4 of 4 with ``clk`` excepted, and 586 signal pins
+       at 4.0's place, layer, shape and edge order; ``reg_clk`` root beside
+       its pin, three repeaters about 98 um apart.
+   * - T2
+     - ``frozen`` judges signal pins alone, so with ``clk`` excepted nothing
+       compared the cluster's M9 supply pins with 4.0's.
+     - medium
+     - The project compares the derivative's abstract supply pins with
+       4.0's in every case, and its pin comparison holds each edge's order,
+       which ``frozen`` cannot keep with ``clk`` excepted.
+     - ``make quad-mid-slot`` in ``make signoff``, each comparison seen to
+       fail on a moved pin.
+     - Run 47: 92 VDD and 93 VSS shapes on M9 equal to 4.0's; slot pins
+       PASS.
+   * - T3
+     - The aim was sized at SS on placement parasitics, and wire delay is
+       the same at every corner, so a one-corner delay left 24.9 ps at FF
+       for ``clk`` and 26.5 ps at SS for ``reg_clk``.
+     - medium
+     - The aim delay is sized at SS and FF together from cells of high and
+       low SS-to-FF ratio, with strong buffers ahead of the pin tree where the
+       registers need a higher ratio than any cell gives; TT is checked, and
+       the routed stage trims it on the extraction.
+     - The project's clock report on the routed extraction at SS, TT and FF.
+     - Run 47: ``clk`` -1.1, -1.1 and -0.3 ps, ``reg_clk`` -4.8, -6.4 and
+       -3.9 ps at SS, TT and FF, against 10 ps.
+   * - T4
+     - A 188 um vertical trunk on M6 would cross about 36 of the grid's M6
+       pairs.
+     - low
+     - Vertical trunks on M7, clear of the grid's M7 pairs, and the runs
+       along the channels on M6, by the layer range of the non-leaf clock
+       nets, at double width and spacing.
+     - The derivative's clock record: the layers of each tree stage.
+     - Run 47: trunks and branches 98 to 99% on M7, channel runs 98 to 99%
+       on M6.

@@ -445,6 +445,59 @@ flat.
 
 3.1's views are used as released.
 
+Cluster clocked from the middle of the column
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.1, ``galingale_quad_mid``, is the same cluster in the same slot
+with ``clk`` moved to the west edge and both clocks' trees rooted beside
+their ports (``runs/19_quad_mid.rst``). Every other pin, the supply pins,
+the outline, the latency and the port budgets are 4.0's, so it drops into
+4.0's slot once the SoC's ``clk`` route is moved. Figures are from run 47.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 4.0
+     - Release 4.1
+   * - ``clk`` pin
+     - South edge, M5, x = 90.012 um
+     - West edge, M4, y = 196.572 um (the track nearest 196.56 um), between
+       detector 0's and detector 1's sample pins
+   * - ``clk`` insertion, cluster's registers at SS, TT and FF
+     - 588.4, 415.0 and 317.6 ps
+     - 488.4, 357.8 and 282.5 ps
+   * - Blocks' ``clk`` pins at SS, TT and FF
+     - 312.0, 229.8 and 183.5 ps
+     - 217.4, 158.1 and 124.7 ps, within 2.0 ps of each other
+   * - ``reg_clk`` insertion, cluster's registers at SS, TT and FF
+     - 503.2, 347.7 and 259.9 ps
+     - 474.0, 342.0 and 270.9 ps
+   * - Blocks' ``reg_clk`` pins at SS, TT and FF
+     - 325.9, 242.4 and 195.2 ps
+     - 329.5, 244.4 and 195.9 ps, within 2.2 ps
+   * - Aim error of the registers, ``clk`` at SS, TT and FF
+     - +0.6, -17.4 and -24.9 ps
+     - -1.1, -1.1 and -0.3 ps
+   * - Aim error, ``reg_clk``
+     - +26.5, +0.1 and -14.9 ps
+     - -4.8, -6.4 and -3.9 ps
+   * - Hold buffers
+     - 2,409
+     - 1,401
+   * - IR sum at 27 um bumps, VDD and VSS
+     - 1.89% and 1.82%
+     - 1.89% and 1.67%
+   * - Power on the workload
+     - 234.59 mW
+     - 234.61 mW
+
+Your SoC's tree pays for the cluster's insertion delay, so 4.1 saves about
+100 ps of ``clk`` latency at SS and keeps its registers on their aim at
+every corner, which 4.0 does at SS alone. The views of each cluster carry
+its own insertion delays. Take 4.1 unless your ``clk`` must enter at the
+south edge.
+
 Choosing a release
 ~~~~~~~~~~~~~~~~~~
 
@@ -466,7 +519,10 @@ Choosing a release
    * - The LLR port down to -32
      - Release 1.0 (``galingale_det``)
    * - Four detectors of release 3.1 as one macro, with registered ports
-     - The cluster (``galingale_quad``)
+     - The cluster clocked from the middle of the column
+       (``galingale_quad_mid``, release 4.1)
+   * - The same, with ``clk`` at the south edge under detector 0
+     - The cluster of release 4.0 (``galingale_quad``)
 
 Outline and placement
 ---------------------

@@ -505,6 +505,39 @@ recorded sign-off run.
      - \-
      - \-
      - ``runs/17_cluster.rst``
+   * - 46
+     - ``b778ed5``
+     - cluster clocked from the middle: first layout and sign-off; power,
+       ir, levels and goals without the block's run, 1,877 hold buffers
+     - +29.5
+     - 0
+     - +36.4 / +13.8
+     - 0
+     - 0
+     - 940.4
+     - ``runs/19_quad_mid.rst``
+   * - 47
+     - ``4aa9203``
+     - cluster clocked from the middle: global-route hold padding left out,
+       sign-off with ``--record``, 1,401 hold buffers; ``levels`` passed
+       alone after the block's run
+     - +23.0
+     - 0
+     - +26.1 / +6.9
+     - 0
+     - 0
+     - 909.6
+     - ``runs/19_quad_mid.rst``
+   * - 48
+     - ``4aa9203``
+     - DRC draws on run 47's GDS
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - ``runs/19_quad_mid.rst``
 
 ``runs/04_checks_seen_to_fail.rst`` records how each of the project's own
 checks was seen to fail on a damaged input, and
