@@ -724,3 +724,68 @@ Known limitations
 * The bump pitch of 27 um is finer than an SoC usually offers.
 * DRC was run on 10 draws, which checked 836 of the cluster's 1040
   windows, not on every window.
+
+Release 4.1
+-----------
+
+Release 4.1 is commit ``eb0917e``, the cluster clocked from the middle of the
+column, ``galingale_quad_mid``: release 4.0's cluster in 4.0's slot with
+``clk`` on the west edge at 196.572 um, the clock trees rooted beside their
+ports and the slices' aim held at SS, TT and FF (``doc/integration.rst``,
+``runs/19_quad_mid.rst``). The release run (run 49 in ``runs/index.rst``) is
+``make signoff`` from a clean clone of that commit with the release bars.
+All seven configurations ended in SIGNOFF PASS, with nothing on a pending
+list, and the views of releases 1.0 to 4.0 equal their manifests. Its
+excerpt is ``runs/20_release_4_1.rst``.
+
+The level
+~~~~~~~~~
+
+* ``flow/grades/quad_mid.tcl`` is an overlay on 4.0's cluster settings, and
+  ``flow/quad_mid/`` holds its pin, clock-tree and routed stages. The other
+  stages are 4.0's cluster scripts, run in ``build/quad_mid`` (``make
+  quad-mid-TARGET``).
+* ``signoff/galingale_quad_mid.toml`` includes the locked limits and 4.0's
+  bump grid, takes 4.0's design description and release 3.1's block views,
+  and holds ports, pins and outline to 4.0's final DEF with ``clk``
+  excepted. ``make quad-mid-slot`` holds each edge's pin order and the
+  abstract's supply pins to 4.0's.
+
+Manifest
+~~~~~~~~
+
+``make quad-mid-views`` builds the hand-off folder
+``build/quad_mid/flow/views``. The manifest of the release build, which
+equals run 47's:
+
+.. code-block:: text
+
+   d94fc98a290c99d074c0b0ccc1aa9694b2636952c975890a9c395d99c8358de6     14030911  galingale_quad.FF.spef
+   d94fc98a290c99d074c0b0ccc1aa9694b2636952c975890a9c395d99c8358de6     14030911  galingale_quad.SS.spef
+   d94fc98a290c99d074c0b0ccc1aa9694b2636952c975890a9c395d99c8358de6     14030911  galingale_quad.TT.spef
+   dbfac0896c45c4f08e4a20b242366f7d7ab8579dcf4d55f4b725758355f5d12f       278528  galingale_quad.func.sdc
+   e2225395c9119d81b4f30813e3ff8db8299360903f2cab362e828fb1ffe8f0a5     89153750  galingale_quad.gds
+   853333831af1d67ec5b59b160c3f93222f9c65b9a7976923411df6740d9c12f4       112469  galingale_quad.lef
+   1739d0ac3771678b59e76fec7d680882c5a5141a1ada7c35bd4dde4928d22eed    115648671  galingale_quad.odb
+   4d81e255526c2fdc949c40e8f0bd35cadd7cf2b2dac10e2d4ffa38bd6e893153     24395421  galingale_quad.physical.v
+   60454ceccbcb716b569ca87231eef16dea499ee1606ed50fe449573ff940c149       278576  galingale_quad.shift.sdc
+   f94478e542c462b92fe8d202b3d35f0316a0784e7030e49a1f5d2032649369e6       775281  galingale_quad.v
+   881258871719900f187203f757fe587aefbaa09ebce170c914f01df9b572709f      1585647  galingale_quad_FF.lib
+   71e01600e2d7a1a1ae2bdde3f1f19e776b2122dbf190ea5c0a583c5b1dd445e9      1620026  galingale_quad_SS.lib
+   71886a320455b77c8326bb6f6d04b1b6dcb544da214605a152cd6a541fc7e176      1612868  galingale_quad_TT.lib
+   72cbb295709a2af6463a4e8fbb25fb3a66ec52af90e88c5ad984eb5280df2247          390  leakage.13_droute.rpt
+   8659e6c762da25a6814b676d2ca61b29a0e891792c8be646d226d70c4daa901f          390  leakage.15_final.rpt
+   ecb08df9a40204b01e509af380abf0fa1bbcb4e89b5e55b46d40b8b77763bc11          416  vt_mix.13_droute.rpt
+   dd966caf79abc00bd77259f4947d01aa058fc5616879bd72333b1f2a6a5c21c1          418  vt_mix.15_final.rpt
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The aim is sized at SS and FF and only checked at TT, where ``reg_clk``
+  reads 6.4 ps.
+* 1,401 hold buffers remain, most on the port paths into the slices.
+* Two mutants of sign-off's draw survive the cluster's bench (21 and 97), as
+  in 4.0.
+* The block's views model ``func`` alone, so the cluster's ``shift`` timing
+  through the blocks is judged flat (``doc/integration.rst``).
+* The bump pitch of 27 um is finer than an SoC usually offers.

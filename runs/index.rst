@@ -538,6 +538,17 @@ recorded sign-off run.
      - 0
      - \-
      - ``runs/19_quad_mid.rst``
+   * - 49
+     - ``eb0917e``
+     - release run of 4.1: ``make signoff`` from a clean clone, all seven
+       configurations pass
+     - +23.0
+     - 0
+     - +26.1 / +6.9
+     - 0
+     - 0
+     - 909.6
+     - ``runs/20_release_4_1.rst``
 
 ``runs/04_checks_seen_to_fail.rst`` records how each of the project's own
 checks was seen to fail on a damaged input, and
