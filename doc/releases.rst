@@ -789,3 +789,6 @@ Known limitations
 * The block's views model ``func`` alone, so the cluster's ``shift`` timing
   through the blocks is judged flat (``doc/integration.rst``).
 * The bump pitch of 27 um is finer than an SoC usually offers.
+* DRC was run on 10 draws, which checked 828 of the cluster's 1040 windows
+  and 300 of the 320 that reach its strips, channels and edges, not on every
+  window.

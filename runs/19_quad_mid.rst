@@ -340,27 +340,33 @@ DRC draws (run 48)
 ------------------
 
 Run 48 holds the DRC draws on run 47's GDS (sha256 ``e2225395...``, equal
-to the release run's): sign-off's default draw of run 47 and seeds 1 to 8
-(``signoff run ... --only drc --seed N -j 3``), two at a time. Every draw
-passed with no violation. ``scripts/drc_windows.py --macros`` unites them and
-counts the windows wholly over a block apart:
+to the release run's, checked before and after every draw): sign-off's
+default draw of run 47 and seeds 1 to 9 (``signoff run ... --only drc --seed
+N -j 3``), two at a time, 20 to 23 minutes each. Every draw passed with no
+violation. ``scripts/drc_windows.py --macros`` unites them and counts the
+windows wholly over a block apart:
 
 .. code-block:: text
 
    die 195.858 x 512.460 um: 20 columns of 9.7929 um x 52 rows of 9.8550 um = 1040 windows
-   union of 9 runs: 791 of 1040 windows checked, 249 unchecked
-   windows wholly over a macro: 720, 495 checked
-   windows reaching past the macros: 320, 296 checked, 24 unchecked
+   union of 10 runs: 828 of 1040 windows checked, 212 unchecked
+   windows wholly over a macro: 720, 528 checked
+   windows reaching past the macros: 320, 300 checked, 20 unchecked
 
-Two earlier draws, made before the layout's last change (on
-``b8fe63fb...``), also passed and are not counted. Seed 9, the tenth draw,
-had not ended when this record was written.
+The 20 windows that reach the strips, channels or edges and were never drawn
+lie on the west and east edges, in the channels between detectors 1 and 2
+and between 2 and 3 (rows
+26, 38 and 39) and on the top edge: (0,0) (0,1) (0,2) (12,26) (18,29) (10,38)
+(11,38) (3,39) (6,39) (8,39) (15,39) (19,40) (18,41) (19,41) (0,43) (18,44)
+(18,47) (19,48) (18,50) (10,51), as (column, row) from the lower left. Ten
+draws ended the series. Two earlier draws, made before the layout's last
+change (on ``b8fe63fb...``), also passed and are not counted.
 
 Not checked
 -----------
 
-* DRC has not been run on every window: 24 of the 320 windows that reach
-  the strips, channels or edges were not drawn in run 48's nine draws.
+* DRC has not been run on every window: 20 of the 320 windows that reach
+  the strips, channels or edges were not drawn in run 48's ten draws.
 * The aim at TT is not sized, only checked: ``reg_clk`` reads -6.4 ps there
   in the clock report.
 * The placement goals of the aim come from the first build's routed
