@@ -789,11 +789,13 @@ only while both resets are held.
      - Segments in the sample pairs, in detection and in the drain are
        discarded, and the completed-segment count returns to 0. The
        registers keep their values
-     - Every register returns to its reset value, and the reset values are
-       sent to the core at once
+     - Every register returns to its reset value. The core keeps its settings
+       while ``reg_rst_n`` is low, so a segment accepted then uses them, and
+       holds the reset values within 100 ns after ``reg_rst_n`` rises
    * - After release
      - ``smp_ready`` stays low until the core has received the settings,
-       within 32 ``clk`` cycles while the register domain is out of reset.
+       within 32 ``clk`` cycles of ``rst_n`` rising while the register
+       domain is out of reset.
        Beats are then dropped until one with ``smp_first``, and
        ``llr_valid`` stays low until a new segment has been detected
      - A ``reg_req`` that is high is served as a new request

@@ -21,7 +21,8 @@ Ports
      - in
      - 1
      -
-     - Core clock, 1.0625 GHz
+     - Core clock, 1.0625 GHz, or 1.25 GHz in release 2.0. Other periods
+       are not specified
    * - ``rst_n``
      - in
      - 1
@@ -76,7 +77,8 @@ Ports
      - in
      - 1
      -
-     - Register clock, 250 MHz, asynchronous to ``clk``
+     - Register clock, 250 MHz, asynchronous to ``clk``. Other periods are
+       not specified
    * - ``reg_rst_n``
      - in
      - 1
@@ -162,11 +164,15 @@ first beat has ``smp_first`` high.
    * - Beat 511 of a segment
      - The segment is complete, and the packer moves to the other sample pair
    * - Both sample pairs hold segments not yet released
-     - ``smp_ready`` is low until the older one has been detected
+     - A beat without ``smp_first`` is still accepted and dropped. A beat with
+       ``smp_first`` waits in the skid buffer with at most one beat behind it,
+       and ``smp_ready`` is then low until the older segment has been detected
 
 The packer holds two segments at most: one being detected and one waiting.
-``smp_ready`` comes from a flip-flop behind a two-entry skid buffer, so it can
-stay high while the equalizer streams.
+``smp_ready`` comes from a flip-flop behind a two-entry skid buffer.
+``smp_ready`` is low only in reset, after a core reset until the core has
+received the settings, and while a beat with ``smp_first`` waits for a sample
+pair.
 
 LLR port
 --------
@@ -263,10 +269,12 @@ transfers those to the core, and its ``reg_ack`` rises only after the core has
 taken them. A segment is detected with the active settings that the core held
 when its ``smp_first`` beat was accepted.
 
-``STATUS`` shows the core's state as received by the last settings transfer,
-less than 300 ns old. Busy is 1 while a segment
-is being received, held in a sample pair, detected or drained. The count
-increments when a segment's ``llr_last`` beat transfers.
+``STATUS`` shows the core's state as received by the last settings transfer.
+Outside resets, ``STATUS`` shows a state that the core held at some moment
+between 300 ns before ``reg_req`` rises and the rise of ``reg_ack``. Busy is 1
+while a segment is being received, held in a sample pair, detected or
+drained, until its ``llr_last`` beat has transferred. The count increments
+when a segment's ``llr_last`` beat transfers.
 
 Ordering
 --------
@@ -328,17 +336,21 @@ power-up either reset may be applied alone, as the table below gives.
        0. The register file keeps its values
    * - After a core reset ends
      - ``smp_ready`` stays low until the core has received the settings from
-       the register domain, within 32 ``clk`` cycles while the register
-       domain is out of reset. The packer then drops beats until a
+       the register domain, within 32 ``clk`` cycles of ``rst_n`` rising while
+       the register domain is out of reset. The packer then drops beats until a
        beat with ``smp_first``. ``llr_valid`` stays low until a new segment has
        been detected. An apply requested during the reset is acknowledged once
        the core has left reset and taken the settings
    * - Register-domain reset (``reg_rst_n``), core running
      - Within two ``reg_clk`` edges ``reg_ack`` is low. Every register returns
-       to its reset value, and the reset values are transferred to the core at
-       once. Segments already accepted keep their settings
+       to its reset value. The core keeps its settings while ``reg_rst_n`` is
+       low, so a segment accepted then uses them, and holds the reset values
+       within 100 ns after ``reg_rst_n`` rises. Segments already accepted keep
+       their settings
    * - After a register-domain reset ends
-     - A ``reg_req`` that is high is served as a new request
+     - A ``reg_req`` that is high is served as a new request. ``STATUS`` reads
+       busy 0 and count 0 until the first transfer after the reset has
+       completed, within 100 ns
    * - Read of ``STATUS`` during a core reset
      - Returns the last status received, or busy 0 and count 0 once the first
        transfer after the reset has completed

@@ -421,7 +421,8 @@ pins. Releases 1.0 and 1.1 run ``clk`` at 1.0625 GHz as in the table above.
 Release 2.0, the grade ``g1250``, runs ``clk`` at 1.25 GHz (0.800 ns) in
 ``func`` and keeps ``reg_clk`` at 4.0 ns and ``shift`` at 10 ns. The
 uncertainties stay 28 ps for setup and 8 ps for hold, and the port budgets
-keep their shares of the ``clk`` period (``doc/integration.rst``).
+keep their shares of the ``clk`` period (``doc/integration.rst``). Other clock
+periods are not specified.
 
 The grade's period is set once, as ``clk_period`` in ``flow/grades/g1250.tcl``.
 Synthesis, every layout stage and sign-off's ``func`` mode read it through the
