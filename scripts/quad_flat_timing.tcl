@@ -169,12 +169,11 @@ foreach budget [list $core_outside $reg_outside] {
 # Flat, the block's crossings and SRAMs need the bounds and derates of its own
 # constraints, which its view has taken in.
 set clk_period [get_property [get_clocks clk] period]
-set reg_clk_period [get_property [get_clocks reg_clk] period]
 set srams [lmap lib $sram_libs {string cat */ [file rootname [file tail $lib]]}]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells $srams]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells $srams]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-set_max_delay $reg_clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
@@ -219,7 +218,8 @@ set block_starts [concat {*}[dict values $block_cells]]
 set classes [list \
     slice_to_block [list \
         smp [list -from $cluster_registers -through $smp_inputs] \
-        llr_ready [list -from $cluster_registers -through $llr_inputs]] \
+        llr_ready [list -from $cluster_registers -through $llr_inputs] \
+        llr_return [list -from $block_starts -through $llr_outputs -through $llr_inputs]] \
     block_to_slice [list \
         smp_ready [list -from $block_starts -through $smp_outputs -to $cluster_registers] \
         llr [list -from $block_starts -through $llr_outputs -to $cluster_registers]] \
@@ -243,6 +243,22 @@ lappend classes inside_blocks $inside
 
 source scripts/quad_classes.tcl
 set missing [report_classes flat $mode $corner $classes]
+
+# Report the blocks' clock crossings against their bound of one clk period
+foreach {from to} {reg_clk clk clk reg_clk} {
+    set ends [find_timing_paths -path_delay max -from [get_clocks $from] -to [get_clocks $to] \
+        -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $ends]} {
+        lappend missing "crossing $from to $to"
+        continue
+    }
+    set end [lindex [by_slack $ends] 0]
+    puts [format "crossing flat %s %s %s_to_%s setup %.1f, bound %.1f ps" $mode $corner $from $to \
+        [get_property $end slack] $clk_period]
+    puts "path flat $mode $corner crossing setup [path_line $end]"
+    report_checks -path_delay max -from [get_property $end startpoint] -to [get_property $end endpoint] \
+        -format full_clock_expanded -fields {slew capacitance} -digits 1
+}
 
 file delete $top_spef_copy
 puts [format "flat %s %s run time %.1f s" $mode $corner [expr {([clock milliseconds] - $started) / 1000.0}]]

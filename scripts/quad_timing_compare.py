@@ -18,6 +18,9 @@ FLAT_ONLY = ("inside_blocks",)
 LIMIT = 10.0
 
 LINE = re.compile(r"^(part )?(flat|view) (\w+) (\w+) ([\w.\[\]]+) (setup|hold) (-?\d+(?:\.\d+)?)$")
+# The blocks' crossings, flat only, each against its bound of one clk period
+CROSSINGS = ("reg_clk_to_clk", "clk_to_reg_clk")
+CROSSING = re.compile(r"^crossing flat (\w+) (\w+) (\w+) setup (-?\d+(?:\.\d+)?), bound (\d+(?:\.\d+)?) ps$")
 
 
 def read_log(path, kind, mode, corner):
@@ -30,6 +33,15 @@ def read_log(path, kind, mode, corner):
     for number, line in enumerate(path.read_text().splitlines(), 1):
         if line.startswith(f"{kind} {mode} {corner} run time"):
             finished = True
+            continue
+        if line.startswith("crossing "):
+            found = CROSSING.match(line)
+            if kind != "flat" or not found:
+                raise ValueError(f"{path}:{number}: unparsed line '{line}'")
+            line_mode, line_corner, name, slack, bound = found.groups()
+            if (line_mode, line_corner) != (mode, corner) or name not in CROSSINGS:
+                raise ValueError(f"{path}:{number}: crossing of {line_mode} {line_corner} {name}")
+            classes["crossing " + name, "setup"] = (float(slack), float(bound))
             continue
         if not line.startswith((f"{kind} ", f"part {kind} ")):
             continue
@@ -64,6 +76,7 @@ def main():
     errors = []
     rows = []
     part_rows = []
+    crossing_rows = []
     for mode in MODES:
         for corner in CORNERS:
             logs = {}
@@ -88,6 +101,16 @@ def main():
                     rows.append((mode, corner, name, side, view_slack, flat_slack))
             for name, side in sorted(set(flat_parts) & set(view_parts)):
                 part_rows.append((mode, corner, name, side, view_parts[name, side], flat_parts[name, side]))
+            for name in CROSSINGS:
+                found = flat.pop(("crossing " + name, "setup"), None)
+                if found is None:
+                    errors.append(f"flat {mode} {corner}: no crossing {name} line")
+                    continue
+                slack, bound = found
+                crossing_rows.append((mode, corner, name, slack, bound))
+                if slack < 0:
+                    errors.append(f"flat {mode} {corner}: crossing {name} misses its bound of {bound:.1f} ps "
+                                  f"by {-slack:.1f} ps")
 
     header = f"{'mode':<6} {'corner':<6} {'class':<28} {'side':<6} {'view':>9} {'flat':>9} {'view-flat':>10}"
     marked = 0
@@ -106,13 +129,18 @@ def main():
             print(f"{mode:<6} {corner:<6} {name:<28} {side:<6} {cell(view_slack):>9} {cell(flat_slack):>9} "
                   f"{cell(difference):>10}{mark}")
 
+    print("\nCrossings inside the blocks, flat, against one clk period (slack in ps)")
+    print(f"{'mode':<6} {'corner':<6} {'crossing':<28} {'bound':>9} {'slack':>9}")
+    for mode, corner, name, slack, bound in crossing_rows:
+        print(f"{mode:<6} {corner:<6} {name:<28} {bound:>9.1f} {slack:>9.1f}")
+
     print(f"\n{marked} class results differ by more than {args.limit:g} ps")
     if errors:
         for error in errors:
             print(f"ERROR {error}", file=sys.stderr)
-        print(f"FAIL: {len(errors)} missing or unparsed results")
+        print(f"FAIL: {len(errors)} missing, unparsed or failing results")
         return 1
-    print("PASS: every class read for every mode and corner")
+    print("PASS: every class and crossing read for every mode and corner, every crossing within its bound")
     return 0
 
 

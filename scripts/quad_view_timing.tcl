@@ -122,7 +122,8 @@ set block_starts [get_cells u_det*]
 set classes [list \
     slice_to_block [list \
         smp [list -from $cluster_registers -through $smp_inputs] \
-        llr_ready [list -from $cluster_registers -through $llr_inputs]] \
+        llr_ready [list -from $cluster_registers -through $llr_inputs] \
+        llr_return [list -from $block_starts -through $llr_outputs -through $llr_inputs]] \
     block_to_slice [list \
         smp_ready [list -from $block_starts -through $smp_outputs -to $cluster_registers] \
         llr [list -from $block_starts -through $llr_outputs -to $cluster_registers]] \
