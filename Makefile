@@ -13,16 +13,19 @@ BASE_FLOW_COMMON := $(BASE_SETTINGS) flow/common.tcl
 # grade (GRADE=g1250), whose functional constraints are written from release
 # 1.0's at the grade's period, and the compact outline (GRADE=c65), which keeps
 # release 1.1's constraints and design description. The compact outline with
-# gated memory clocks (GRADE=c65lp) builds on a further patched copy.
+# gated memory clocks (GRADE=c65lp) builds on a further patched copy, and its
+# mended status crossing (GRADE=c65st) on a third.
 GRADE ?=
-GRADES := g1250 c65 c65lp
+GRADES := g1250 c65 c65lp c65st
 CLOCKED_GRADES := g1250
 MEMGATE_GRADES := c65lp
-SLOT_GRADES := g1250 c65lp
+STATUS_GRADES := c65st
+SLOT_GRADES := g1250 c65lp c65st
 
 # A variant that takes another release's slot is held to that release's pins,
 # outline and supply pins
 SLOT_GRADE_c65lp := c65
+SLOT_GRADE_c65st := c65lp
 SLOT_GRADE := $(SLOT_GRADE_$(GRADE))
 SLOT_BUILD := $(if $(SLOT_GRADE),build/grades/$(SLOT_GRADE)/flow,$(BASE_BUILD))
 ifeq ($(GRADE),)
@@ -44,6 +47,9 @@ GRADE_DESIGN := $(GRADE_DIR)/design.json
 else ifneq ($(filter $(GRADE),$(MEMGATE_GRADES)),)
 GRADE_SDC := constraints/$(DESIGN).func.sdc
 GRADE_DESIGN = $(MEMGATE_DESIGN)
+else ifneq ($(filter $(GRADE),$(STATUS_GRADES)),)
+GRADE_SDC := constraints/$(DESIGN).func.sdc
+GRADE_DESIGN = $(STATUS_DESIGN)
 else
 GRADE_SDC := constraints/$(DESIGN).func.sdc
 GRADE_DESIGN = $(ECO_DESIGN)
@@ -55,6 +61,10 @@ ifneq ($(filter $(GRADE),$(MEMGATE_GRADES)),)
 RTL = $(MEMGATE_RTL)
 SYNTH_INPUTS = $(MEMGATE_DESIGN) $(MEMGATE_STAMPS)/tree
 SETTINGS := flow/settings.tcl flow/grades/c65.tcl flow/grades/$(GRADE).tcl $(GRADE_SDC)
+else ifneq ($(filter $(GRADE),$(STATUS_GRADES)),)
+RTL = $(STATUS_RTL)
+SYNTH_INPUTS = $(STATUS_DESIGN) $(STATUS_STAMPS)/tree
+SETTINGS := flow/settings.tcl flow/grades/c65.tcl flow/grades/c65lp.tcl flow/grades/$(GRADE).tcl $(GRADE_SDC)
 else
 RTL = $(ECO_RTL)
 SYNTH_INPUTS = $(ECO_DESIGN) $(ECO_STAMPS)/tree
@@ -108,6 +118,18 @@ MEMGATE_DESIGN := $(MEMGATE_DIR)/design.json
 # Release 1.1's clamp faults, moved on to this copy
 MEMGATE_FAULTS := $(MEMGATE_DIR)/faults
 MEMGATE_RTL = $(addprefix $(MEMGATE_TREE)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(MEMGATE_TREE)/design.json"))["files"]))' 2>/dev/null))
+
+# Release 3.1.1 and 4.1.1: the status crossing held across a core reset, and the
+# cluster's LLR slices leaving a segment's last beat in its detector until the
+# beat has left the cluster, a patch on release 3.1's patched copy
+STATUS := status
+STATUS_DIR := build/eco/$(STATUS)
+STATUS_TREE := $(STATUS_DIR)/tree
+STATUS_STAMPS := $(STATUS_DIR)/stamps
+STATUS_PATCH := eco/$(STATUS)/$(STATUS).patch
+STATUS_DESIGN := $(STATUS_DIR)/design.json
+STATUS_FAULTS := $(STATUS_DIR)/faults
+STATUS_RTL = $(addprefix $(STATUS_TREE)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(STATUS_TREE)/design.json"))["files"]))' 2>/dev/null))
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -252,6 +274,7 @@ views: $(VIEWS_MANIFEST) $(ECO_VIEWS_MANIFEST)
 	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory GRADE=$(grade) views &&) true
 	$(MAKE) --no-print-directory quad-views
 	$(MAKE) --no-print-directory quad-mid-views
+	$(MAKE) --no-print-directory quad-st-views
 else
 views: $(VIEWS_MANIFEST)
 endif
@@ -273,6 +296,7 @@ timing-routed: $(BUILD)/15_final.odb
 # window-store RAMs over the core's height
 LANES_AREA_c65 := 49.6 2.2 101.5 118.0
 LANES_AREA_c65lp := $(LANES_AREA_c65)
+LANES_AREA_c65st := $(LANES_AREA_c65)
 LANES_AREA ?= $(or $(LANES_AREA_$(GRADE)),54.9 6.2 145.6 118.3)
 route-density: $(FINAL_DIR)/$(DESIGN).gds
 	$(PYTHON) scripts/route_density.py $(FINAL_DIR)/$(DESIGN).def --region $(LANES_AREA)
@@ -330,6 +354,7 @@ signoff: $(FINAL_DIR)/$(DESIGN).gds $(VIEWS_MANIFEST) $(ECO_FINAL_DIR)/$(DESIGN)
 	  for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade signoff || status=1; done; \
 	  $(MAKE) --no-print-directory quad-signoff || status=1; \
 	  $(MAKE) --no-print-directory quad-mid-signoff || status=1; \
+	  $(MAKE) --no-print-directory quad-st-signoff || status=1; \
 	  exit $$status
 else
 signoff: $(FINAL_DIR)/$(DESIGN).gds $(VIEWS_MANIFEST) $(GRADE_DESIGN) base-final slot-final
@@ -445,10 +470,10 @@ ifeq ($(GRADE),)
 idle:
 	SIM_BUILD=$(SIM_BUILD) SIM_RUN=$(SIM_RUN) tests/idle/run.sh
 else
-ifneq ($(filter $(GRADE),$(MEMGATE_GRADES)),)
+ifneq ($(filter $(GRADE),$(MEMGATE_GRADES) $(STATUS_GRADES)),)
 # The patched copy carries its own idle checks, which cover the memory gates
 idle: $(GRADE_DESIGN)
-	IDLE_BUILD=$(abspath $(GRADE_DIR)/idle) SIM_BUILD=$(abspath $(SIM_BUILD)) SIM_RUN=$(abspath $(SIM_RUN)) $(MEMGATE_TREE)/tests/idle/run.sh
+	IDLE_BUILD=$(abspath $(GRADE_DIR)/idle) SIM_BUILD=$(abspath $(SIM_BUILD)) SIM_RUN=$(abspath $(SIM_RUN)) $(dir $(GRADE_DESIGN))tree/tests/idle/run.sh
 else
 idle: $(GRADE_DESIGN)
 	DESIGN_JSON=$(GRADE_DESIGN) RTL_DIR=$(ECO_TREE)/rtl IDLE_BUILD=$(abspath $(GRADE_DIR)/idle) SIM_BUILD=$(SIM_BUILD) SIM_RUN=$(SIM_RUN) tests/idle/run.sh
@@ -461,6 +486,45 @@ bench: $(DESIGN_DESCRIPTION)
 # The bench alone, without coverage and mutants
 bench-runs: $(DESIGN_DESCRIPTION)
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BENCH_OUT)_runs
+
+# The register block's status crossing across a core reset, on release 3.1.1's
+# sources, which must pass, and on the committed sources of releases 1.0 to 3.1,
+# which carry the fault and must fail
+REGS_BUILD := build/regs_status
+.PHONY: regs-status
+regs-status: $(STATUS_DESIGN)
+	@mkdir -p $(REGS_BUILD)
+	@status=0; \
+	  REGS_BUILD=$(abspath $(REGS_BUILD))/mended RTL_DIR=$(abspath $(STATUS_TREE))/rtl tests/regs_status/run.sh || status=1; \
+	  echo "regs status: the committed sources, which carry the fault"; \
+	  if REGS_BUILD=$(abspath $(REGS_BUILD))/released RTL_DIR=$(abspath rtl) tests/regs_status/run.sh > $(REGS_BUILD)/released.log 2>&1; then \
+	    echo "FAIL  regs status: the committed sources passed, so the test does not see the fault"; status=1; \
+	  else \
+	    grep -E '^regs status: (violations|closest)' $(REGS_BUILD)/released/run.log; \
+	    echo "PASS  regs status: the committed sources fail, as the fault that release 3.1.1 mends"; \
+	  fi; \
+	  exit $$status
+
+# The cluster bench's runs that read STATUS while the decoder holds a segment's
+# last beats, on release 4.1.1's sources, which must pass, and with the same bench
+# on the sources of releases 4.0 and 4.1, which carry the fault and must fail
+QUAD_STATUS_BUILD := build/quad_status
+.PHONY: quad-status
+quad-status: $(STATUS_DESIGN)
+	@$(MAKE) --no-print-directory quad-design QUAD_VARIANT= && $(MAKE) --no-print-directory quad-design QUAD_VARIANT=st
+	@mkdir -p $(QUAD_STATUS_BUILD)
+	@status=0; \
+	  DESIGN_JSON=build/quad_st/design.json BENCH=$(abspath $(STATUS_TREE))/tb/galingale_quad_tb.sv CASES=$(STATUS_TREE)/tests/cases \
+	    QUAD_STATUS_BUILD=$(abspath $(QUAD_STATUS_BUILD))/mended tests/quad_status/run.sh || status=1; \
+	  echo "cluster status: the sources of releases 4.0 and 4.1, which carry the fault"; \
+	  if DESIGN_JSON=$(QUAD_BASE_DIR)/design.json BENCH=$(abspath $(STATUS_TREE))/tb/galingale_quad_tb.sv CASES=$(STATUS_TREE)/tests/cases \
+	    QUAD_STATUS_BUILD=$(abspath $(QUAD_STATUS_BUILD))/released tests/quad_status/run.sh > $(QUAD_STATUS_BUILD)/released.log 2>&1; then \
+	    echo "FAIL  cluster status: the released sources passed, so the runs do not see the fault"; status=1; \
+	  else \
+	    grep -E '^run .* failed' $(QUAD_STATUS_BUILD)/released.log; \
+	    echo "PASS  cluster status: the released sources fail, as the fault that release 4.1.1 mends"; \
+	  fi; \
+	  exit $$status
 
 # Continuous integration, as .ci/run calls it
 ci:
@@ -531,6 +595,26 @@ $(MEMGATE_DESIGN): $(MEMGATE_STAMPS)/tree $(ECO_DESIGN)
 	done
 	sed '/^patch = /s#tests/faults/$(ECO)/#$(MEMGATE_FAULTS)/#' signoff/$(DESIGN)_$(ECO).faults.toml > $(MEMGATE_DIR)/faults.toml
 	$(PYTHON) scripts/eco_design.py $(MEMGATE_TREE) --output $@
+
+# Patched copy of release 3.1.1, made from release 3.1's, with release 1.1's clamp
+# faults written for it
+.PHONY: status-tree
+status-tree: $(STATUS_DESIGN)
+$(STATUS_STAMPS)/tree: $(STATUS_PATCH) $(MEMGATE_STAMPS)/tree scripts/eco_design.py signoff/$(DESIGN)_$(ECO).faults.toml FORCE
+	@mkdir -p $(STATUS_STAMPS)
+	@$(HASH) $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "status tree: inputs changed"; fi
+$(STATUS_DESIGN): $(STATUS_STAMPS)/tree $(MEMGATE_DESIGN)
+	@echo "== status tree"
+	@rm -rf $(STATUS_TREE) && mkdir -p $(STATUS_DIR)
+	cp -r $(MEMGATE_TREE) $(STATUS_TREE)
+	patch -p1 --no-backup-if-mismatch -d $(STATUS_TREE) < $(STATUS_PATCH)
+	@rm -rf $(STATUS_FAULTS) && mkdir -p $(STATUS_FAULTS)
+	for fault in tests/faults/$(ECO)/*.patch; do \
+	  sed 's#$(ECO_TREE)/#$(STATUS_TREE)/#g' $$fault > $(STATUS_FAULTS)/$$(basename $$fault); \
+	done
+	sed '/^patch = /s#tests/faults/$(ECO)/#$(STATUS_FAULTS)/#' signoff/$(DESIGN)_$(ECO).faults.toml > $(STATUS_DIR)/faults.toml
+	$(PYTHON) scripts/eco_design.py $(STATUS_TREE) --output $@
 
 # Inputs of each ECO stage, hashed into a stamp as those of the layout stages
 # are, so that a stage is redone when the content of its inputs changes
@@ -642,6 +726,10 @@ eco-signoff-scripts: $(ECO_BUILD)/15_final.odb $(ECO_NETLIST)
 # the same RTL, design description and block views, with its own settings
 # (flow/grades/quad_mid.tcl), folder, configuration and sign-off output, so that
 # 4.0 keeps its manifest. Its sign-off reads 4.0's final layout and abstract.
+#
+# Release 4.1.1 (QUAD_VARIANT=st, make quad-st-TARGET) is 4.1's cluster on the
+# mended cluster sources of the status copy and on release 3.1.1's block views,
+# with its own design description and bench runs. It takes 4.1's slot.
 QUAD := galingale_quad
 QUAD_VARIANT ?=
 QUAD_BASE_DIR := build/quad
@@ -657,14 +745,28 @@ QUAD_DIR := build/$(QUAD_GRADE)
 QUAD_BUILD ?= $(QUAD_DIR)/flow
 QUAD_STAMPS := $(QUAD_BUILD)/stamps
 QUAD_DESIGN := $(QUAD_BASE_DIR)/design.json
+QUAD_SLOT_BUILD := $(QUAD_BASE_BUILD)
 QUAD_CONFIG := signoff/$(QUAD_NAME).toml
 QUAD_SIGNOFF_OUT := build/signoff/$(QUAD_NAME)
 QUAD_NETLIST := $(QUAD_BUILD)/synth/$(QUAD).synth.v
 QUAD_FINAL_DIR := $(QUAD_BUILD)/final
 QUAD_RTL_OWN := rtl/quad/quad_slice.v rtl/quad/quad_reg_port.v rtl/quad/galingale_quad.v
 QUAD_RTL = $(MEMGATE_TREE)/rtl/det_reset_sync.v $(MEMGATE_TREE)/rtl/det_clock_gate.v $(QUAD_RTL_OWN)
-QUAD_BLOCK_VIEWS := build/grades/c65lp/flow/views
-QUAD_SETTINGS := flow/settings.tcl flow/grades/quad.tcl $(if $(QUAD_VARIANT),flow/grades/$(QUAD_GRADE).tcl) \
+QUAD_BLOCK_GRADE := c65lp
+QUAD_BLOCK_DESIGN := $(MEMGATE_DESIGN)
+QUAD_SLOT_EXCEPT := --except clk
+ifeq ($(QUAD_VARIANT),st)
+QUAD_DESIGN := $(QUAD_DIR)/design.json
+QUAD_SLOT_BUILD := build/quad_mid/flow
+QUAD_RTL_OWN := $(addprefix $(STATUS_TREE)/rtl/quad/,quad_slice.v quad_llr_slice.v quad_reg_port.v galingale_quad.v)
+QUAD_RTL = $(STATUS_TREE)/rtl/det_reset_sync.v $(STATUS_TREE)/rtl/det_clock_gate.v $(QUAD_RTL_OWN)
+QUAD_BLOCK_GRADE := c65st
+QUAD_BLOCK_DESIGN := $(STATUS_DESIGN)
+QUAD_SLOT_EXCEPT :=
+endif
+QUAD_BLOCK_VIEWS := build/grades/$(QUAD_BLOCK_GRADE)/flow/views
+QUAD_SETTINGS := flow/settings.tcl flow/grades/quad.tcl $(if $(QUAD_VARIANT),flow/grades/quad_mid.tcl) \
+                 $(if $(filter st,$(QUAD_VARIANT)),flow/grades/$(QUAD_GRADE).tcl) \
                  constraints/$(QUAD).func.sdc constraints/$(QUAD).shift.sdc
 QUAD_COMMON := $(QUAD_SETTINGS) flow/common.tcl $(QUAD_BLOCK_VIEWS)/galingale_det.manifest
 QUAD_ENV := GRADE=$(QUAD_GRADE) BUILD_DIR=$(QUAD_BUILD) NETLIST=$(QUAD_NETLIST) THREADS=$(THREADS)
@@ -688,7 +790,8 @@ quad_script_13_vt := flow/quad_mid/routed.tcl
 endif
 $(foreach stage,$(QUAD_STAGES),$(if $(quad_script_$(stage)),,$(eval quad_script_$(stage) := $(script_$(stage)))))
 
-quad_inputs_synth := $(QUAD_RTL) tools/synth.tcl $(QUAD_SETTINGS) $(QUAD_BLOCK_VIEWS)/galingale_det.manifest
+quad_inputs_synth := $(if $(filter st,$(QUAD_VARIANT)),$(STATUS_DESIGN)) $(QUAD_RTL) tools/synth.tcl $(QUAD_SETTINGS) \
+                     $(QUAD_BLOCK_VIEWS)/galingale_det.manifest
 quad_inputs_1_floorplan := $(quad_script_1_floorplan) $(QUAD_NETLIST) $(QUAD_COMMON)
 previous := 1_floorplan
 $(foreach stage,$(filter-out 1_floorplan,$(QUAD_STAGES)),\
@@ -704,15 +807,21 @@ endif
 .PHONY: quad-design quad-synth quad-floorplan quad-place quad-dplace quad-cts quad-groute quad-droute quad-final quad-gds \
         quad-views quad-bench quad-bench-runs quad-signoff quad-image quad-block
 quad-design: $(QUAD_DESIGN)
-$(QUAD_DESIGN): $(MEMGATE_DESIGN) scripts/quad_design.py
+ifeq ($(QUAD_VARIANT),st)
+$(QUAD_DESIGN): $(STATUS_DESIGN) scripts/quad_design.py
 	@mkdir -p $(QUAD_DIR)
+	$(PYTHON) scripts/quad_design.py $(STATUS_DESIGN) --tree $(STATUS_TREE) --output $@
+else
+$(QUAD_DESIGN): $(MEMGATE_DESIGN) scripts/quad_design.py
+	@mkdir -p $(QUAD_BASE_DIR)
 	$(PYTHON) scripts/quad_design.py $(MEMGATE_DESIGN) --output $@
+endif
 
 # The block's views, built whole before the cluster
 ifeq ($(GRADE),)
 quad-block: $(QUAD_BLOCK_VIEWS)/galingale_det.manifest
 $(QUAD_BLOCK_VIEWS)/galingale_det.manifest: FORCE
-	@$(MAKE) --no-print-directory GRADE=c65lp views
+	@$(MAKE) --no-print-directory GRADE=$(QUAD_BLOCK_GRADE) views
 endif
 
 $(addprefix $(QUAD_STAMPS)/,synth $(QUAD_STAGES)): $(QUAD_STAMPS)/%: $$(quad_inputs_$$*) FORCE
@@ -759,10 +868,10 @@ $(QUAD_FINAL_DIR)/$(QUAD).png: $(QUAD_BUILD)/15_final.odb scripts/layout_image.t
 
 # Sign-off's bench of the cluster, without and with coverage and mutants
 quad-bench-runs: $(QUAD_DESIGN)
-	$(SIGNOFF_RUN) $(QUAD_CONFIG) --only lock,design,bench --out build/signoff_quad_bench_runs
+	$(SIGNOFF_RUN) $(QUAD_CONFIG) --only lock,design,bench --out build/signoff_$(QUAD_GRADE)_bench_runs
 
 quad-bench: $(QUAD_DESIGN)
-	$(SIGNOFF_RUN) $(QUAD_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_quad_bench
+	$(SIGNOFF_RUN) $(QUAD_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_$(QUAD_GRADE)_bench
 
 # Sign-off's early checks of the constraints on the synthesized netlist, which
 # CI does not place, so no taps are judged
@@ -812,22 +921,27 @@ $(QUAD_BUMPS): $(QUAD_BASE_BUILD)/final/$(QUAD).gds scripts/bump_sources.py FORC
 # the four blocks' final netlists, and the IR drop of cluster and block added
 .PHONY: quad-idle quad-scan-shift quad-ir-sum quad-signoff-scripts quad-bumps quad-flat-timing quad-clock-report
 quad-idle: $(QUAD_DESIGN)
-	IDLE_BUILD=$(abspath $(QUAD_DIR)/idle) SIM_BUILD=$(abspath $(SIM_BUILD)) SIM_RUN=$(abspath $(SIM_RUN)) tests/quad_idle/run.sh
+	DESIGN_JSON=$(abspath $(QUAD_DESIGN)) IDLE_BUILD=$(abspath $(QUAD_DIR)/idle) SIM_BUILD=$(abspath $(SIM_BUILD)) SIM_RUN=$(abspath $(SIM_RUN)) tests/quad_idle/run.sh
 
 quad-scan-shift: $(QUAD_FINAL_DIR)/$(QUAD).gds
 	$(PYTHON) scripts/scan_shift.py --netlist $(QUAD_FINAL_DIR)/$(QUAD).v --top $(QUAD) \
 	  --blocks $(QUAD_BLOCK_VIEWS)/galingale_det.v --rtl rtl/galingale_det.v --max-length 0 --work $(QUAD_DIR)/checks/scan
 
 quad-ir-sum:
-	$(PYTHON) scripts/ir_sum.py $(QUAD_SIGNOFF_OUT)/report.json build/signoff/$(DESIGN)_c65lp/report.json
+	$(PYTHON) scripts/ir_sum.py $(QUAD_SIGNOFF_OUT)/report.json build/signoff/$(DESIGN)_$(QUAD_BLOCK_GRADE)/report.json
 
 # Sign-off of the cluster, after the block's, then the project's own checks.
-# Release 4.1's sign-off reads 4.0's final layout and views, built first.
+# Release 4.1's sign-off reads 4.0's final layout and views, and 4.1.1's reads
+# 4.1's, built first.
 ifneq ($(QUAD_VARIANT),)
 $(QUAD_BASE_BUILD)/final/$(QUAD).gds $(QUAD_BASE_BUILD)/views/$(QUAD).manifest: FORCE
 	@$(MAKE) --no-print-directory QUAD_VARIANT= $@
 endif
-quad-signoff: $(QUAD_VIEWS_DIR)/$(QUAD).manifest $(QUAD_BUMPS) $(QUAD_DESIGN) $(if $(QUAD_VARIANT),$(QUAD_BASE_BUILD)/views/$(QUAD).manifest)
+ifeq ($(QUAD_VARIANT),st)
+$(QUAD_SLOT_BUILD)/final/$(QUAD).gds $(QUAD_SLOT_BUILD)/views/$(QUAD).manifest: FORCE
+	@$(MAKE) --no-print-directory QUAD_VARIANT=mid $@
+endif
+quad-signoff: $(QUAD_VIEWS_DIR)/$(QUAD).manifest $(QUAD_BUMPS) $(QUAD_DESIGN) $(if $(QUAD_VARIANT),$(QUAD_SLOT_BUILD)/views/$(QUAD).manifest)
 	@status=0; \
 	  $(SIGNOFF_RUN) $(QUAD_CONFIG) --out $(QUAD_SIGNOFF_OUT) || status=1; \
 	  $(MAKE) --no-print-directory quad-signoff-scripts || status=1; \
@@ -843,19 +957,23 @@ quad-signoff-scripts: $(QUAD_BUILD)/15_final.odb
 	  if [ -n "$(QUAD_VARIANT)" ]; then $(MAKE) --no-print-directory quad-slot || status=1; fi; \
 	  exit $$status
 
-# A variant's signal pins against 4.0's final layout (every pin but clk at its
-# place, layer and size, and in its order on each edge), and its abstract's supply
-# pins against 4.0's, which sign-off's frozen check does not judge
+# A variant's signal pins against the final layout of the release whose slot it
+# takes (4.1 against 4.0 with every pin but clk, 4.1.1 against 4.1 with every pin,
+# at its place, layer and size, and in its order on each edge), and its abstract's
+# supply pins against that release's, which sign-off's frozen check does not judge
 .PHONY: quad-slot quad-pins quad-supply-pins
 quad-slot: quad-pins quad-supply-pins
-quad-pins: $(QUAD_FINAL_DIR)/$(QUAD).gds $(QUAD_BASE_BUILD)/final/$(QUAD).gds
-	$(PYTHON) scripts/slot_pins.py $(QUAD_BASE_BUILD)/final/$(QUAD).def $(QUAD_FINAL_DIR)/$(QUAD).def --except clk
-quad-supply-pins: $(QUAD_VIEWS_DIR)/$(QUAD).manifest $(QUAD_BASE_BUILD)/views/$(QUAD).manifest
-	$(PYTHON) scripts/supply_pins.py $(QUAD_BASE_BUILD)/views/$(QUAD).lef $(QUAD_VIEWS_DIR)/$(QUAD).lef
+quad-pins: $(QUAD_FINAL_DIR)/$(QUAD).gds $(QUAD_SLOT_BUILD)/final/$(QUAD).gds
+	$(PYTHON) scripts/slot_pins.py $(QUAD_SLOT_BUILD)/final/$(QUAD).def $(QUAD_FINAL_DIR)/$(QUAD).def $(QUAD_SLOT_EXCEPT)
+quad-supply-pins: $(QUAD_VIEWS_DIR)/$(QUAD).manifest $(QUAD_SLOT_BUILD)/views/$(QUAD).manifest
+	$(PYTHON) scripts/supply_pins.py $(QUAD_SLOT_BUILD)/views/$(QUAD).lef $(QUAD_VIEWS_DIR)/$(QUAD).lef
 
-# Any cluster target of release 4.1
+# Any cluster target of release 4.1 and of release 4.1.1
 quad-mid-%: FORCE
 	@$(MAKE) --no-print-directory QUAD_VARIANT=mid quad-$*
+
+quad-st-%: FORCE
+	@$(MAKE) --no-print-directory QUAD_VARIANT=st quad-$*
 
 # Flat timing of the cluster (each block's netlist and SPEF under its instance)
 # and the same path classes with the blocks' Liberty views, in both modes at SS

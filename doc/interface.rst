@@ -420,6 +420,13 @@ handshake rules of the block hold at the cluster's pins, and with ``valid``
 and ``ready`` held high a port moves one beat per cycle. Each slice adds one
 ``clk`` cycle of latency.
 
+In release 4.1.1 a segment's ``llr_last`` beat leaves detector k only in the
+cycle after it has transferred at ``detk_llr_*``, so detector k's ``STATUS``
+counts the segment and ends busy only then. The port offers no beat for two
+cycles after each ``llr_last`` beat. In releases 4.0 and 4.1 the count moves
+and busy ends when the beat enters the slice, while the decoder may still hold
+it and the beat before it.
+
 ``detk_smp_ready`` comes from the slice and not from the detector. The slice
 takes up to two beats that the detector has not yet accepted, for example in
 the first cycles after a core reset, while the detector waits for its

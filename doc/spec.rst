@@ -438,6 +438,12 @@ The two clocks are asynchronous. Settings cross from ``reg_clk`` to ``clk``,
 and status back, over one four-phase request and acknowledge pair through
 ``det_sync``. The register side holds the settings stable while its request is
 high, and the core side holds the status stable while its acknowledge is high.
+From release 3.1.1 the core's acknowledge runs through a core reset and falls
+only with the request, so the status is loaded once for each request. A core
+that leaves reset while the request is still high takes the held settings
+again without a new acknowledge. Releases 1.0 to 3.1 clear the acknowledge in
+a core reset, so their core takes the request again when the reset ends and
+can rewrite the status while the register side loads it.
 The register side starts a new transfer as soon as the previous one has
 completed, so the core always receives the current settings within a few
 cycles, also after either side alone has been reset.
@@ -659,7 +665,9 @@ Release 4.0 is the four-detector cluster ``galingale_quad`` (``rtl/quad/``).
 It holds four copies of release 3.1's block, ``u_det[0]`` to ``u_det[3]`` of
 ``galingale_det`` with no parameter override, and each copy is the hardened
 block of ``galingale_det_c65lp``. The detectors are release 3.1's as released
-and work as the rest of this document describes. No functional path runs
+and work as the rest of this document describes. Release 4.1.1,
+``galingale_quad_st``, holds release 3.1.1's block (``galingale_det_c65st``)
+and the LLR slice described below. No functional path runs
 between two of them. They share ``clk``, ``reg_clk``, both resets,
 ``scan_en`` and ``test_mode``. Around them the cluster adds a register slice on
 every sample and LLR port, one register port for all four, reset
@@ -710,6 +718,22 @@ a stalled beat through its own multiplexer instead. A slice passes one beat per 
 one. Each slice adds one cycle of latency, so a segment's LLRs leave the
 cluster two ``clk`` cycles later than they would leave a block fed at its own
 ports, and the throughput is the block's.
+
+In release 4.1.1 LLR port k passes through ``u_llr_slice_k`` of
+``quad_llr_slice``, the same slice with two flags more. A detector counts its
+segment and ends busy when its ``llr_last`` beat transfers at its own port, so
+this slice takes a copy of that beat without taking the beat itself: its ready
+toward the detector is low while the detector offers ``llr_last``, and the
+flag ``held`` blocks a second copy. In the cycle after the copy has transferred
+at ``detk_llr_*``, the flag ``release_last`` raises that ready, the detector
+gives up its beat and counts the segment, and ``held`` falls. ``STATUS`` so
+never runs ahead of the cluster's pins, and the port offers no beat for two
+cycles after each ``llr_last`` beat. The detector's ``llr_last`` reaches its
+own ``llr_ready`` through the slice's gates, the one combinational path across
+a slice, which the flat timing reads as part ``llr_return`` of the
+slice-to-block class. In releases 4.0 and 4.1 a detector counts its segment
+when the last beat enters the slice, so ``STATUS`` can read busy 0 and the new
+count while up to two of the segment's beats wait in the slice.
 
 The cluster's workload run sets all four detectors to three iterations and
 prints ``FIGURE segment_cycles N``, the largest of the four detectors'

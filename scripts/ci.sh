@@ -7,7 +7,7 @@
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-steps=${CI_STEPS:-"model-test lane-test bench eco-bench g1250-bench-runs c65lp-bench-runs quad-bench-runs lanes3 idle c65lp-idle quad-idle xcheck flow-ci g1250-flow-ci c65-flow-ci c65lp-flow-ci equiv scan-shift xcheck-netlist early quad-early quad-mid-early"}
+steps=${CI_STEPS:-"model-test lane-test bench eco-bench g1250-bench-runs c65lp-bench-runs c65st-bench-runs quad-bench-runs quad-st-bench-runs lanes3 idle c65lp-idle c65st-idle quad-idle quad-st-idle regs-status quad-status xcheck flow-ci g1250-flow-ci c65-flow-ci c65lp-flow-ci c65st-flow-ci equiv scan-shift xcheck-netlist early quad-early quad-mid-early quad-st-early"}
 passed=0
 failed=0
 failures=""

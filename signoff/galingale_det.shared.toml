@@ -51,12 +51,6 @@ to = ["u_regs.settings"]
 reason = "the register side holds the active settings while its request is high, and the core loads them on the synchronized request"
 
 [[crossing]]
-scheme = "qualified"
-from = ["u_regs.status_core"]
-to = ["u_regs.status"]
-reason = "the core holds the status while its acknowledge is high, and the register side loads it on the synchronized acknowledge"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset.stage_1"]

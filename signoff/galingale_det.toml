@@ -1,4 +1,4 @@
-include = ["signoff/galingale_det.limits.toml", "signoff/galingale_det.modes.toml", "signoff/galingale_det.shared.toml"]
+include = ["signoff/galingale_det.limits.toml", "signoff/galingale_det.modes.toml", "signoff/galingale_det.shared.toml", "signoff/galingale_det.status.toml"]
 design = "design.json"
 patience = 4
 

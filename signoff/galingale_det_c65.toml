@@ -1,4 +1,4 @@
-include = ["signoff/galingale_det_c65.limits.toml", "signoff/galingale_det.modes.toml", "signoff/galingale_det.shared.toml",
+include = ["signoff/galingale_det_c65.limits.toml", "signoff/galingale_det.modes.toml", "signoff/galingale_det.shared.toml", "signoff/galingale_det.status.toml",
            "signoff/galingale_det_llr31.faults.toml"]
 name = "galingale_det_c65"
 design = "build/eco/llr31/design.json"

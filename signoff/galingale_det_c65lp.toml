@@ -1,4 +1,4 @@
-include = ["signoff/galingale_det_c65lp.limits.toml", "signoff/galingale_det.modes.toml", "signoff/galingale_det.shared.toml",
+include = ["signoff/galingale_det_c65lp.limits.toml", "signoff/galingale_det.modes.toml", "signoff/galingale_det.shared.toml", "signoff/galingale_det.status.toml",
            "build/eco/memgate/faults.toml"]
 name = "galingale_det_c65lp"
 design = "build/eco/memgate/design.json"

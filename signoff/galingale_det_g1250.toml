@@ -1,4 +1,4 @@
-include = ["signoff/galingale_det_g1250.limits.toml", "signoff/galingale_det.shared.toml", "signoff/galingale_det_llr31.faults.toml"]
+include = ["signoff/galingale_det_g1250.limits.toml", "signoff/galingale_det.shared.toml", "signoff/galingale_det.status.toml", "signoff/galingale_det_llr31.faults.toml"]
 name = "galingale_det_g1250"
 design = "build/grades/g1250/design.json"
 patience = 4

@@ -24,6 +24,9 @@ foreach clock {clk reg_clk} {
 # Build the trees of the cluster's registers
 # Sink clusters of up to 150 um hold each slice's registers under one driver,
 # which takes two levels off the tree (run record of release 4.1).
+if {[info exists cts_dont_use]} {
+    set_dont_use $cts_dont_use
+}
 clock_tree_synthesis -max_skew $cts_max_skew -sink_clustering_size 64 -sink_clustering_max_diameter 150
 report_cts
 set_propagated_clock [all_clocks]
