@@ -495,7 +495,7 @@ REGS_BUILD := build/regs_status
 regs-status: $(STATUS_DESIGN)
 	@mkdir -p $(REGS_BUILD)
 	@status=0; \
-	  REGS_BUILD=$(abspath $(REGS_BUILD))/mended RTL_DIR=$(abspath $(STATUS_TREE))/rtl tests/regs_status/run.sh || status=1; \
+	  REGS_CHECK_RETAKE=1 REGS_BUILD=$(abspath $(REGS_BUILD))/mended RTL_DIR=$(abspath $(STATUS_TREE))/rtl tests/regs_status/run.sh || status=1; \
 	  echo "regs status: the committed sources, which carry the fault"; \
 	  if REGS_BUILD=$(abspath $(REGS_BUILD))/released RTL_DIR=$(abspath rtl) tests/regs_status/run.sh > $(REGS_BUILD)/released.log 2>&1; then \
 	    echo "FAIL  regs status: the committed sources passed, so the test does not see the fault"; status=1; \

@@ -154,6 +154,17 @@ module regs_status_tb;
     end
   end
 
+`ifdef CHECK_RETAKE
+  // Check that the core takes the held settings again only while it holds none,
+  // that is once after a core reset within a transfer
+  always @(posedge clk) begin
+    if (dut.retake === 1'b1 && dut.settings_valid !== 1'b0) begin
+      protocol_errors++;
+      $error("%s: the core took the settings again while it held them, at %0.3f ns", run_name, $realtime);
+    end
+  end
+`endif
+
   // Check the internal status whenever it changes
   always @(dut.status)
     if (reg_rst === 1'b0)

@@ -25,6 +25,9 @@ mkdir -p "$work" || fail "cannot make $work"
 # List the bench first, so that its time unit also covers the RTL
 filelist=$work/files.f
 {
+    if [ "${REGS_CHECK_RETAKE:-0}" = 1 ]; then
+        echo "+define+CHECK_RETAKE"
+    fi
     echo "$here/regs_status_tb.sv"
     for name in det_regs det_sync det_clock_gate; do
         echo "$rtl/$name.v"
@@ -32,7 +35,7 @@ filelist=$work/files.f
     echo "$root/sim/icg_cell.v"
 } > "$filelist"
 while read -r source; do
-    [ -f "$source" ] || fail "no source $source"
+    [[ $source == +* ]] || [ -f "$source" ] || fail "no source $source"
 done < "$filelist"
 
 # Build the bench
