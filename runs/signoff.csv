@@ -45,6 +45,22 @@ galingale_det_c65lp,std_cell_power_mw,19.8938
 galingale_det_c65lp,synth_cells,30317
 galingale_det_c65lp,timed_endpoints,35984
 galingale_det_c65lp,wire_length_um,241818
+galingale_det_c65st,bench_segment_cycles,7045
+galingale_det_c65st,cell_area_um2,5772.88
+galingale_det_c65st,core_area_um2,18983.4
+galingale_det_c65st,die_area_um2,20210.4
+galingale_det_c65st,die_aspect_ratio,1.4
+galingale_det_c65st,excepted_endpoints,1038
+galingale_det_c65st,exceptions,20
+galingale_det_c65st,hold_slack_ns,0.016267
+galingale_det_c65st,max_delays_ns,14.941
+galingale_det_c65st,period_ns,0.941
+galingale_det_c65st,power_mw,58.1166
+galingale_det_c65st,setup_slack_ns,0.040328
+galingale_det_c65st,std_cell_power_mw,19.6528
+galingale_det_c65st,synth_cells,30480
+galingale_det_c65st,timed_endpoints,35984
+galingale_det_c65st,wire_length_um,243736
 galingale_det_eco1,bench_segment_cycles,7045
 galingale_det_eco1,cell_area_um2,5766.62
 galingale_det_eco1,core_area_um2,22006.4
@@ -104,3 +120,17 @@ galingale_quad_mid,setup_slack_ns,0.023
 galingale_quad_mid,synth_cells,3095
 galingale_quad_mid,timed_endpoints,5438
 galingale_quad_mid,wire_length_um,134158
+galingale_quad_st,bench_segment_cycles,7045
+galingale_quad_st,cell_area_um2,902.225
+galingale_quad_st,core_area_um2,97328.1
+galingale_quad_st,die_area_um2,100369
+galingale_quad_st,excepted_endpoints,523
+galingale_quad_st,exceptions,14
+galingale_quad_st,hold_slack_ns,0.009113
+galingale_quad_st,max_delays_ns,14.941
+galingale_quad_st,period_ns,0.941
+galingale_quad_st,power_mw,233.487
+galingale_quad_st,setup_slack_ns,0.058424
+galingale_quad_st,synth_cells,3134
+galingale_quad_st,timed_endpoints,5471
+galingale_quad_st,wire_length_um,129112
