@@ -33,3 +33,11 @@ set cts_dont_use {CKINVDC*}
 # tree stage aims at the errors between placement and routed extraction that the
 # first build of this cluster measured.
 set placement_aim_goals {clk,SS 28.5 clk,FF 23.7 reg_clk,SS 17.1 reg_clk,FF 22.0}
+
+# Routed stage
+# The placer put the cluster's core reset synchronizer far from rst_n, so nine
+# BUFx3 carry rst_n to it, and the path from rst_n through the synchronizer's
+# test bypass and a sample slice's port gate into detector 3 missed the flat
+# check's bound of one clk period by 5.2 ps. Stronger buffers on rst_n's tree
+# shorten it.
+set routed_port_buffers {rst_n BUFx6f_ASAP7_75t_SL}

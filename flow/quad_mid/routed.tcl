@@ -35,6 +35,29 @@ foreach clock {clk reg_clk} {
     trim_chain $clock $trim_corners
 }
 
+# Upsize the buffers of an input port's tree to the first gate, for a port whose
+# tree a setting names with the stronger kind
+if {[info exists routed_port_buffers]} {
+    foreach {port strong} $routed_port_buffers {
+        set nets [list [[$block findBTerm $port] getNet]]
+        set swapped 0
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+                if {[[$inst getMaster] getName] ne $strong} {
+                    replace_cell $inst $strong
+                    incr swapped
+                }
+                lappend nets [pin_net $inst Y]
+            }
+        }
+        puts "$port: $swapped buffers of its tree to $strong"
+    }
+}
+
 # Legalize the swapped cells, then take the wires off every net of a changed or
 # moved cell and route those nets again
 global_route -start_incremental
