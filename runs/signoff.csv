@@ -121,7 +121,7 @@ galingale_quad_mid,synth_cells,3095
 galingale_quad_mid,timed_endpoints,5438
 galingale_quad_mid,wire_length_um,134158
 galingale_quad_st,bench_segment_cycles,7045
-galingale_quad_st,cell_area_um2,902.225
+galingale_quad_st,cell_area_um2,903.216
 galingale_quad_st,core_area_um2,97328.1
 galingale_quad_st,die_area_um2,100369
 galingale_quad_st,excepted_endpoints,523
@@ -130,7 +130,7 @@ galingale_quad_st,hold_slack_ns,0.009113
 galingale_quad_st,max_delays_ns,14.941
 galingale_quad_st,period_ns,0.941
 galingale_quad_st,power_mw,233.487
-galingale_quad_st,setup_slack_ns,0.058424
+galingale_quad_st,setup_slack_ns,0.058444
 galingale_quad_st,synth_cells,3134
 galingale_quad_st,timed_endpoints,5471
-galingale_quad_st,wire_length_um,129112
+galingale_quad_st,wire_length_um,129119
