@@ -498,6 +498,58 @@ every corner, which 4.0 does at SS alone. The views of each cluster carry
 its own insertion delays. Take 4.1 unless your ``clk`` must enter at the
 south edge.
 
+Releases 3.1.1 and 4.1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 3.1.1 (``galingale_det_c65st``) and 4.1.1 (``galingale_quad_st``)
+mend two faults that releases 1.0 to 4.1 carry, which the README lists: the
+status crossing across a core reset, and the cluster's count of a segment
+whose last beats still wait in its LLR slice (``doc/interface.rst``). Both
+releases are laid out again from
+3.1's and 4.1's settings, and each takes its predecessor's slot: sign-off's
+``frozen`` holds 3.1.1 to 3.1's ports, pins, pin order and outline and 4.1.1
+to 4.1's, and the abstracts' supply pins equal their predecessors'
+(``runs/21_status_mends.rst``, runs 51 and 52). The views of both are their
+own, so take each release's views together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 3.1 or 4.1
+     - Release 3.1.1 or 4.1.1
+   * - Block's ``clk`` insertion in its views at SS, TT and FF, at the
+       cluster's pin slew
+     - 272.0, 200.9 and 158.0 ps
+     - 259.5, 181.8 and 139.6 ps
+   * - Block's ``reg_clk`` insertion in its views at SS, TT and FF
+     - 149.3, 104.0 and 78.9 ps
+     - 155.4, 108.9 and 82.6 ps
+   * - Cluster's ``clk`` registers at SS, TT and FF
+     - 488.4, 357.8 and 282.5 ps
+     - 446.4, 325.8 and 255.7 ps
+   * - Blocks' ``clk`` pins at SS, TT and FF
+     - 217.4, 158.1 and 124.7 ps
+     - 189.8, 139.7 and 111.2 ps
+   * - Cluster's ``reg_clk`` registers at SS, TT and FF
+     - 474.0, 342.0 and 270.9 ps
+     - 507.6, 367.4 and 290.3 ps
+   * - Aim error, ``clk`` and ``reg_clk``, at SS, TT and FF
+     - -1.1, -1.1, -0.3 ps and -4.8, -6.4, -3.9 ps
+     - -2.9, +4.2, +4.9 ps and +0.6, -0.4, +1.5 ps
+   * - LLR port of the cluster
+     - one beat per cycle while ``detk_llr_ready`` is high
+     - the same within a segment, with at least two idle cycles after each
+       ``llr_last`` beat
+   * - Hold buffers of the cluster
+     - 1,401
+     - 1,235
+
+A cluster's ``clk`` insertion now reaches its registers 42 ps sooner at SS,
+and its ``reg_clk`` registers 34 ps later. Your SoC's trees pay for these,
+and the cluster's views carry them. Take 3.1.1 and 4.1.1 in place of 3.1 and
+4.1.
+
 Choosing a release
 ~~~~~~~~~~~~~~~~~~
 
@@ -512,17 +564,24 @@ Choosing a release
      - Release 2.0 (``galingale_det_g1250``)
    * - Release 1.1's function and clock on the smallest die, at the lowest
        power
-     - Release 3.1 (``galingale_det_c65lp``), in release 3.0's slot
+     - Release 3.1.1 (``galingale_det_c65st``), in release 3.0's and 3.1's
+       slot
    * - Release 1.1's function and clock on the smallest die, with the
        power figure of ungated SRAM clocks
      - Release 3.0 (``galingale_det_c65``), with its own slot
    * - The LLR port down to -32
      - Release 1.0 (``galingale_det``)
-   * - Four detectors of release 3.1 as one macro, with registered ports
-     - The cluster clocked from the middle of the column
-       (``galingale_quad_mid``, release 4.1)
+   * - Four detectors as one macro, with registered ports
+     - The cluster of release 4.1.1 (``galingale_quad_st``), in release
+       4.1's slot
    * - The same, with ``clk`` at the south edge under detector 0
      - The cluster of release 4.0 (``galingale_quad``)
+
+Only releases 3.1.1 and 4.1.1 are free of the status-crossing fault, and the
+cluster of 4.0 also carries the fault of the count at its LLR slices
+(`Releases 3.1.1 and 4.1.1`_). No release with the status crossing mended is
+built at 1.25 GHz, in release 1.0's slot or with ``clk`` at the cluster's
+south edge.
 
 Outline and placement
 ---------------------

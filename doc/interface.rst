@@ -422,8 +422,8 @@ and ``ready`` held high a port moves one beat per cycle. Each slice adds one
 
 In release 4.1.1 a segment's ``llr_last`` beat leaves detector k only in the
 cycle after it has transferred at ``detk_llr_*``, so detector k's ``STATUS``
-counts the segment and ends busy only then. The port offers no beat for two
-cycles after each ``llr_last`` beat. In releases 4.0 and 4.1 the count moves
+counts the segment and ends busy only then. The port offers no beat for at
+least two cycles after each ``llr_last`` beat. In releases 4.0 and 4.1 the count moves
 and busy ends when the beat enters the slice, while the decoder may still hold
 it and the beat before it.
 

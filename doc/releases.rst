@@ -792,3 +792,97 @@ Known limitations
 * DRC was run on 10 draws, which checked 828 of the cluster's 1040 windows
   and 300 of the 320 that reach its strips, channels and edges, not on every
   window.
+
+Releases 3.1.1 and 4.1.1
+------------------------
+
+Releases 3.1.1 and 4.1.1 are commit ``f0f1d54``. Release 3.1.1,
+``galingale_det_c65st``, is release 3.1's block with the status crossing held
+across a core reset. Release 4.1.1, ``galingale_quad_st``, is release 4.1's
+cluster on 3.1.1's block, with LLR slices that leave a segment's last beat in
+its detector until the beat has left the cluster. Both are laid out again in
+their predecessors' slots (``doc/integration.rst``,
+``runs/21_status_mends.rst``). The release run (run 53 in ``runs/index.rst``)
+is ``make signoff`` from a clean clone of that commit with the release bars.
+All nine configurations ended in SIGNOFF PASS, with nothing on a pending
+list, and the views of releases 1.0 to 4.1 equal their manifests. Its excerpt is ``runs/22_release_3_1_1.rst``.
+
+The level
+~~~~~~~~~
+
+* ``eco/status/status.patch`` goes on release 3.1's patched copy (``make
+  status-tree``). In ``rtl/det_regs.v`` the core's acknowledge runs through a
+  core reset, and a core that leaves reset within a transfer takes the held
+  settings again. It adds ``rtl/quad/quad_llr_slice.v`` and the cluster bench's
+  runs ``last_beat_hold`` and ``decoder_holds``.
+* ``flow/grades/c65st.tcl`` is release 3.1's overlay with a folder of its
+  own. ``flow/grades/quad_st.tcl`` is release 4.1's with 3.1.1's block views,
+  the tree stage's aim goals of its first build, no ``CKINVDC`` cell in its
+  trees, and stronger buffers on ``rst_n``'s tree in the routed stage.
+* ``signoff/galingale_det_c65st.toml`` and ``signoff/galingale_quad_st.toml``
+  include release 3.1's and 4.1's locked limits. Their ``frozen`` tables hold
+  3.1's and 4.1's ports, pins, pin order and outline. The configurations of
+  releases 1.0 to 3.1 take the status crossing from
+  ``signoff/galingale_det.status.toml``, whose reason states the fault.
+
+Manifest of release 3.1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make c65st-views`` builds ``build/grades/c65st/flow/views``. The manifest of
+the release build, which equals run 51's:
+
+.. code-block:: text
+
+   2a37f08ecf11fd26afd750f81c91b8ba19300f77255f0d76f45300a8e568662a     37840693  galingale_det.FF.spef
+   2a37f08ecf11fd26afd750f81c91b8ba19300f77255f0d76f45300a8e568662a     37840693  galingale_det.SS.spef
+   2a37f08ecf11fd26afd750f81c91b8ba19300f77255f0d76f45300a8e568662a     37840693  galingale_det.TT.spef
+   8f98a2ec879e316dd6cad30a8d9a81bd1f8d47cd4b7a03aacd1138365937d850       114281  galingale_det.func.sdc
+   ebeb4845a7e3fbdde810d602f20071b42b50f1726dce49e2f2a46176dca57694     51320128  galingale_det.gds
+   904226e143dc61c4df03338b89f985ae990f8dba93365eded51abdf9a4b68025        38026  galingale_det.lef
+   88658eda9dcfe6881d2b4c6ae3bf3b5917cf81d8d54fb4f0b265b2a82abbd124     99543372  galingale_det.odb
+   1d43519911009a9cc896cbd6cb4ee67a86b4399170add46c7a6cbbcee72e7f74     14566658  galingale_det.physical.v
+   ab09721080f5695dbce83161a378b06043535a6df19bbe54eab5dbcc2f0ab116       114435  galingale_det.shift.sdc
+   d57344347efefceee35ea339db05ace80eabfa82c279c251b722dedd15cce8c6      4497713  galingale_det.v
+   2031ff0e7797d39745fb9f24fa1abc3357782f2b3b47be4bba2f75b891000ba0       606524  galingale_det_FF.lib
+   53ec3a9fe2ae30301dd95839b4d8e3121ccfdfde80fe60f7faa95d5e31bbbafa       592235  galingale_det_SS.lib
+   617948c46e7044cbebe0eff379fda2c8cabae898a89477b472b644fa99f1ffd9       590054  galingale_det_TT.lib
+   aab465a777acfa5a30ea5e8ae038e9c034a85964a33dcbc97a0291022224c4ce          395  leakage.13_droute.rpt
+   f32cafcb1c23147a25209d61566640eddcd7876724d21e90e9afd4959d80c5c0          394  leakage.15_final.rpt
+   919febc7b62e1b50272aa2566d6fc9145f2aec875f55a12e79f7ef40dc616b7d          416  vt_mix.13_droute.rpt
+   b8001cb1acd850e25a0839277b364b09b0675d06e37d8c364ae7f0d1792fa2be          418  vt_mix.15_final.rpt
+
+Manifest of release 4.1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make quad-st-views`` builds ``build/quad_st/flow/views``. The manifest of
+the release build, which equals run 52's:
+
+.. code-block:: text
+
+   db35b05b26cdea531ff46172c8a5a5c8f2fd468468fe8d265ec171757f2242d5     13323380  galingale_quad.FF.spef
+   db35b05b26cdea531ff46172c8a5a5c8f2fd468468fe8d265ec171757f2242d5     13323380  galingale_quad.SS.spef
+   db35b05b26cdea531ff46172c8a5a5c8f2fd468468fe8d265ec171757f2242d5     13323380  galingale_quad.TT.spef
+   119264a37938b1e5d3682b2d3a6db6675d34df61ccc52d23438973a4c33ea1a9       275460  galingale_quad.func.sdc
+   06b0072eb7acc4e23a809942a5c05060fc3dd6337d2dfa34d1a109a8299dd0f4     89210732  galingale_quad.gds
+   853333831af1d67ec5b59b160c3f93222f9c65b9a7976923411df6740d9c12f4       112469  galingale_quad.lef
+   584ecc863acd261df3f2fc3b1ba726a590bdd80e70366b9f6a0e238c3537d134    115405501  galingale_quad.odb
+   4d37efd4236607ea01a16c5250bf4366022800c31d5d88a2e5f127529acbef61     24402351  galingale_quad.physical.v
+   ffc9a8f60897dae42e264db390ea74496bf23ad3eb53739612112da36ddbe969       275508  galingale_quad.shift.sdc
+   a4df419a7ca327bfef4e15d8ace5f34239fc6ccaf11dac14c8c4c7ec74629b9e       769406  galingale_quad.v
+   249f399e1b9141a0f2257ddd1b9874baa2923f83f6ed05367e13188e2ed7284a      1602627  galingale_quad_FF.lib
+   f26bb3eca3cb559efc9269f3930faba5f2014ca9ef46aa0a9b4c982f46a8d9f2      1616897  galingale_quad_SS.lib
+   716f35b91be8562ab47a094975786ef8b779472e1a01614dbf940da8b410322e      1634899  galingale_quad_TT.lib
+   43b9e9309bf5450b332ce9345376b944c4fddf1ea7973c26b03845eacc6833cd          390  leakage.13_droute.rpt
+   35b960ba06766bb4f51f98580b06e63aeab2044a7ccca64f3c89222e34720d11          390  leakage.15_final.rpt
+   8cb3bebf1543c6026478eef4bc3d28bfee4768947284f8a37311d3cfeb1d557e          416  vt_mix.13_droute.rpt
+   43f2ba4da2dedf7eb9e87f8a2962950949440e9a191ab0f970a24f1973a35401          418  vt_mix.15_final.rpt
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* Releases 1.0 to 4.1 keep their faults as released (README).
+* Release 4.1.1's LLR ports pause at least two cycles after each ``llr_last`` beat.
+* Mutant 24 of 3.1.1's draw survives sign-off's bench and changes no port.
+  Mutants 24 and 101 of 4.1.1's draw, 4.1's 21 and 97, survive the cluster's
+  bench, as at 4.1.
+* DRC was run on draws, not on every window (``runs/21_status_mends.rst``).

@@ -442,8 +442,7 @@ From release 3.1.1 the core's acknowledge runs through a core reset and falls
 only with the request, so the status is loaded once for each request. A core
 that leaves reset while the request is still high takes the held settings
 again without a new acknowledge. Releases 1.0 to 3.1 clear the acknowledge in
-a core reset, so their core takes the request again when the reset ends and
-can rewrite the status while the register side loads it.
+a core reset, a fault that the README lists.
 The register side starts a new transfer as soon as the previous one has
 completed, so the core always receives the current settings within a few
 cycles, also after either side alone has been reset.
@@ -727,13 +726,12 @@ toward the detector is low while the detector offers ``llr_last``, and the
 flag ``held`` blocks a second copy. In the cycle after the copy has transferred
 at ``detk_llr_*``, the flag ``release_last`` raises that ready, the detector
 gives up its beat and counts the segment, and ``held`` falls. ``STATUS`` so
-never runs ahead of the cluster's pins, and the port offers no beat for two
-cycles after each ``llr_last`` beat. The detector's ``llr_last`` reaches its
+never runs ahead of the cluster's pins, and the port offers no beat for at
+least two cycles after each ``llr_last`` beat. The detector's ``llr_last`` reaches its
 own ``llr_ready`` through the slice's gates, the one combinational path across
 a slice, which the flat timing reads as part ``llr_return`` of the
-slice-to-block class. In releases 4.0 and 4.1 a detector counts its segment
-when the last beat enters the slice, so ``STATUS`` can read busy 0 and the new
-count while up to two of the segment's beats wait in the slice.
+slice-to-block class. Releases 4.0 and 4.1 take ``quad_slice`` on their LLR
+ports too, a fault that the README lists.
 
 The cluster's workload run sets all four detectors to three iterations and
 prints ``FIGURE segment_cycles N``, the largest of the four detectors'

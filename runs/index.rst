@@ -549,6 +549,48 @@ recorded sign-off run.
      - 0
      - 909.6
      - ``runs/20_release_4_1.rst``
+   * - 50
+     - ``578aa07``
+     - flat timing of 4.0 and 4.1 read again, the blocks' crossings bounded
+       at one ``clk`` period: worst crossing +744.5
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``runs/21_status_mends.rst``
+   * - 51
+     - ``c588707``
+     - release 3.1.1 laid out again and signed off (``galingale_det_c65st``)
+     - +40.3
+     - 0
+     - +36.6 / +16.3
+     - 0
+     - 0
+     - 5,772.9
+     - ``runs/21_status_mends.rst``
+   * - 52
+     - ``1abbcab``
+     - release 4.1.1 laid out again and signed off (``galingale_quad_st``)
+     - +58.4
+     - 0
+     - +22.5 / +9.1
+     - 0
+     - 0
+     - 903.2
+     - ``runs/21_status_mends.rst``
+   * - 53
+     - ``f0f1d54``
+     - release run of 3.1.1 and 4.1.1: ``make signoff`` from a clean clone,
+       all nine configurations pass
+     - +58.4
+     - 0
+     - +22.5 / +9.1
+     - 0
+     - 0
+     - 903.2
+     - ``runs/22_release_3_1_1.rst``
 
 ``runs/04_checks_seen_to_fail.rst`` records how each of the project's own
 checks was seen to fail on a damaged input, and
