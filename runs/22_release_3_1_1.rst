@@ -85,3 +85,11 @@ Every limit of the clock report passed, and the log of the run holds no
 ``FAIL`` line of any configuration's project checks. Release 3.1.1's checks
 gave hold of +36.3 and +16.0 ps at SS and FF in both modes against the 10 ps
 kept for integration, and its supply pins equal 3.1's.
+
+CI
+--
+
+``.ci/run`` on commit ``f0f1d54``, in a fresh clone with an empty HOME,
+passed 30 of 30 steps in 916 s, among them the bench, idle and early steps
+of 3.1.1 and 4.1.1 and the two fault tests. The commits after it change
+records and documents alone.
